@@ -1,0 +1,32 @@
+// Single-port SRAM, 256 words of 32 bits
+
+module mpla_sram_1p_256x32 (
+  input         clk,
+  input         en,
+  input         wen,
+  input  [7:0]  addr,
+  input  [31:0] wdata,
+  output [31:0] rdata
+);
+
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (en),
+    .A_WEN       (wen),
+    .A_REN       (~wen),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0)
+  );
+
+endmodule

@@ -1,0 +1,29 @@
+# Manitoulin-PLA channel partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 30000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "ch_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.30]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.261]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.20]
