@@ -72,12 +72,14 @@ Reset          Minimum length                   What it resets
 
 The lengths above are the shortest pulses that the design handles. Every
 half of a crossing that the other reset clears is held in its cleared state
-until the other side is up again, by a "link up" flag that each side drives low
-while it is in reset and for four of its own cycles after. The flag crosses
-through a two-stage synchronizer, while the FIFO pointers cross through four
-stages, so a side always sees its peer go down before it can see a pointer
-jump. A side that sees its peer down clears itself synchronously, on its own
-clock.
+until the other side is up again, by a "link up" flag that each side drives
+low while it is in reset. A side raises its flag only after its peer has shown
+that it saw the flag low (the peer's own flag, or for the channel side the
+peer's cleared read pointer and command toggle), and then four of its own
+cycles later. The flag crosses through a two-stage synchronizer, while the
+FIFO pointers cross through four stages, so a side always sees its peer go
+down before it can see a pointer jump. A side that sees its peer down clears
+itself synchronously, on its own clock.
 
 What a reset of one domain alone does:
 
@@ -93,7 +95,13 @@ What a reset of one domain alone does:
   receiver must be reset together with the core side. Fits are aborted and
   every coefficient valid flag is cleared. APB accesses to core-side
   registers complete with ``apb_pslverr`` high while the core side is in reset
-  or has not reported up again. Queued pattern words are discarded. The
+  or has not reported up again. After ``presetn`` alone, an access to a
+  core-side register waits (``apb_pready`` low) until the bridge's link is up
+  again, and then completes normally. Queued pattern words are discarded. A
+  ``PRED_DATA`` write in the two or three ``pclk`` cycles after ``core_rst_n``
+  falls can still complete without error, because the reset reaches the
+  ``pclk`` side through a synchronizer, and its word is then discarded with
+  the queue. The
   channels keep accumulating and keep their bins.
 
 Channel states and commands
@@ -216,16 +224,20 @@ Refused writes. A refused write completes with ``apb_pslverr`` high and has
 no effect.
 
 * ``CH_STEP`` and ``CH_OFFSET`` are written only if ``CH_CMD`` holds STOP and
-  ``CH_STATUS`` reports state stopped with accepted command STOP. A write of
+  ``CH_STATUS`` reports state stopped with accepted command STOP, and the
+  controller has echoed the count of ``CH_CMD`` writes (a three-bit Gray count
+  that crosses with the command), so that a status that predates the last
+  command write never satisfies the guard. A write of
   ``CH_STEP`` with value 0 or at least M, or of ``CH_OFFSET`` with a value of
   at least M, is refused.
 * ``CH_READ`` and ``CH_FIT`` are accepted only if ``CH_CMD`` holds HOLD and
   ``CH_STATUS`` reports state hold with accepted command HOLD, and the core
   side is idle: no readout or fit is open, and (for ``CH_FIT``) the solver is
-  idle. They are refused while the core side is in reset.
+  idle. They are refused while the core side is in reset, and while the
+  channel's readout crossing is not up (``rd_up`` low).
 * ``PRED_CTRL`` is refused if the coefficient set of that channel and phase is
-  not valid, or the predictor or the solver is busy, or the core side is in
-  reset.
+  not valid, or the predictor or the solver is busy, or a fit job is open, or
+  the core side is in reset.
 * ``PRED_DATA`` is refused if the pattern FIFO holds 16 words or is not up.
 * ``CH_CMD`` with code 3.
 
@@ -280,11 +292,12 @@ Fit payload: nine words, the coefficients w0 to w8 as signed Q16.16 numbers
 Aborted packets. If a readout's channel is reset, or the partition refuses
 the command, after the header has been sent, the remaining payload words are
 sent as 0xFFFFFFFF and ``res_tlast`` closes the packet at its stated length.
-If it happens before the header, the header is sent with the error bit and
-length zero. A fit that is aborted (its channel reset or its readout refused)
+If it happens before the header has entered the readout unit's output
+register, the header is sent with the error bit and length zero. A fit that is aborted (its channel reset or its readout refused)
 sends a type 2 header with the error bit and length zero, sets the "last fit
 aborted" bit and leaves the valid flag clear. ``CORE_STAT[4]`` records an
-aborted packet.
+aborted packet, including a prediction that was dropped while it waited for
+its pattern words.
 
 Fit
 ---

@@ -68,6 +68,8 @@ module mpla_chan_control (
   wire        issue_final;
   wire        record_write;
   wire [4:0]  write_next;
+  wire [4:0]  write_next_gray;
+  wire [4:0]  read_pointer_binary;
   wire [46:0] record_word;
 
   integer entry;
@@ -171,6 +173,8 @@ module mpla_chan_control (
   // Write merged records
   assign record_write = ch_link & record_valid;
   assign write_next = write_count + 5'd1;
+  assign write_next_gray = to_gray(write_next);
+  assign read_pointer_binary = from_gray(read_pointer_sync);
   assign record_word = {record_sum, record_count, record_addr, record_last};
 
   // Run the readout half of the crossing; clear it while the link is down
@@ -188,7 +192,7 @@ module mpla_chan_control (
       write_pointer <= 5'd0;
       read_count <= 5'd0;
     end else begin
-      read_count <= from_gray(read_pointer_sync);
+      read_count <= read_pointer_binary;
       if (!ch_link) begin
         command_seen <= 1'b0;
         taken_toggle <= 1'b0;
@@ -222,7 +226,7 @@ module mpla_chan_control (
           issue_count <= issue_count + 5'd1;
         if (record_write) begin
           write_count <= write_next;
-          write_pointer <= to_gray(write_next);
+          write_pointer <= write_next_gray;
         end
       end
     end
@@ -262,7 +266,7 @@ module mpla_chan_control (
       sts_sat <= 1'b0;
     end else begin
       idle <= ~run & ~clear & ~clear_pending & ~clear_active & drained;
-      busy <= ch_link & (readout_busy | fifo_filled);
+      busy <= ch_link & (readout_busy | fifo_filled | accept);
       sts_sat <= sts_sat | (|lane_saturated);
     end
   end

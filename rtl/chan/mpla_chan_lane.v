@@ -59,8 +59,6 @@ module mpla_chan_lane (
   reg        bypass1_valid;
   reg [9:0]  bypass1_addr;
   reg [31:0] bypass1_word;
-  reg        bypass2_valid;
-  reg [9:0]  bypass2_addr;
   reg [31:0] bypass2_word;
 
   wire [31:0] bank_word;
@@ -192,20 +190,15 @@ module mpla_chan_lane (
       bypass1_valid <= 1'b0;
       bypass1_addr <= 10'd0;
       bypass1_word <= 32'd0;
-      bypass2_valid <= 1'b0;
-      bypass2_addr <= 10'd0;
       bypass2_word <= 32'd0;
     end else begin
       bypass1_valid <= result_valid;
-      bypass2_valid <= bypass1_valid;
       if (result_valid) begin
         bypass1_addr <= result_addr;
         bypass1_word <= result_word;
       end
-      if (bypass1_valid) begin
-        bypass2_addr <= bypass1_addr;
+      if (bypass1_valid)
         bypass2_word <= bypass1_word;
-      end
     end
   end
 

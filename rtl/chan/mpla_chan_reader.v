@@ -40,13 +40,14 @@ module mpla_chan_reader (
   wire        ch_link_sync;
   wire [1:0]  answer_sync;
   wire [4:0]  write_pointer_sync;
-  wire        link_clean;
+  wire        link_up;
   wire        command_issue;
   wire        taken_new;
   wire        refused_new;
   wire        fifo_empty;
   wire        pop;
   wire [4:0]  read_next;
+  wire [4:0]  read_next_gray;
   wire [46:0] head_word;
   wire [46:0] fifo_entry [0:FIFO_DEPTH-1];
 
@@ -92,18 +93,21 @@ module mpla_chan_reader (
 
   assign core_link = release_delay[3];
 
-  // Come up once both halves are up and the channel half shows its cleared state
-  assign link_clean = (write_pointer_sync == 5'd0) & ~(|answer_sync);
+  // Come up once both halves are up.
+  // The channel half raises its link only after it has seen this half up and
+  // has cleared itself, so the pointer and toggles seen here are already clear.
+  // The state below is cleared on the edge at which rd_up falls.
+  assign link_up = core_link & ch_link_sync;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       rd_up <= 1'b0;
     else
-      rd_up <= core_link & ch_link_sync & (rd_up | link_clean);
+      rd_up <= link_up;
   end
 
   // Pass one command at a time by toggle
-  assign command_issue = rd_cmd_valid & ~command_open & ~rd_cmd_done;
+  assign command_issue = rd_up & rd_cmd_valid & ~command_open & ~rd_cmd_done;
   assign taken_new = answer_sync[0] ^ taken_seen;
   assign refused_new = answer_sync[1] ^ refused_seen;
 
@@ -117,7 +121,7 @@ module mpla_chan_reader (
       refused_seen <= 1'b0;
       rd_cmd_done <= 1'b0;
       rd_cmd_refused <= 1'b0;
-    end else if (!rd_up) begin
+    end else if (!link_up) begin
       command_toggle <= 1'b0;
       command_open <= 1'b0;
       taken_seen <= 1'b0;
@@ -153,6 +157,7 @@ module mpla_chan_reader (
   assign fifo_empty = read_pointer == write_pointer_sync;
   assign pop = rd_up & ~fifo_empty & (~rd_rec_valid | rd_rec_ready);
   assign read_next = read_count + 5'd1;
+  assign read_next_gray = to_gray(read_next);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,13 +169,13 @@ module mpla_chan_reader (
       rd_rec_bin <= 7'd0;
       rd_rec_phase <= 3'd0;
       rd_rec_last <= 1'b0;
-    end else if (!rd_up) begin
+    end else if (!link_up) begin
       read_count <= 5'd0;
       read_pointer <= 5'd0;
       rd_rec_valid <= 1'b0;
     end else if (pop) begin
       read_count <= read_next;
-      read_pointer <= to_gray(read_next);
+      read_pointer <= read_next_gray;
       rd_rec_valid <= 1'b1;
       rd_rec_sum <= head_word[46:23];
       rd_rec_count <= head_word[22:11];

@@ -23,7 +23,14 @@ module mpla_chan_timebase (
   reg [22:0] base;
   reg [47:0] base_data;
 
-  wire accumulate;
+  wire        accumulate;
+  wire [22:0] step2_next;
+  wire [22:0] step3_next;
+  wire [22:0] step4_next;
+  wire [22:0] base_next;
+  wire [9:0]  lane1_addr;
+  wire [9:0]  lane2_addr;
+  wire [9:0]  lane3_addr;
 
   // Add two positions modulo 127 x 2^16
   function [22:0] position_add;
@@ -45,23 +52,26 @@ module mpla_chan_timebase (
   function [9:0] lane_address;
     input [22:0] start;
     input [22:0] distance;
-    reg   [22:0] position;
+    reg   [12:0] unused_fraction;
     begin
-      position = position_add(start, distance);
-      lane_address = position[22:13];
+      {lane_address, unused_fraction} = position_add(start, distance);
     end
   endfunction
 
   // Form the step multiples once out of reset
+  assign step2_next = position_add(cfg_step, cfg_step);
+  assign step3_next = position_add(step2, cfg_step);
+  assign step4_next = position_add(step2, step2);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step2 <= 23'd0;
       step3 <= 23'd0;
       step4 <= 23'd0;
     end else begin
-      step2 <= position_add(cfg_step, cfg_step);
-      step3 <= position_add(step2, cfg_step);
-      step4 <= position_add(step2, step2);
+      step2 <= step2_next;
+      step3 <= step3_next;
+      step4 <= step4_next;
     end
   end
 
@@ -80,6 +90,8 @@ module mpla_chan_timebase (
   end
 
   // Advance the base by four steps, or restart it on a mark
+  assign base_next = beat_mark ? cfg_offset : position_add(base, step4);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base_valid <= 1'b0;
@@ -88,13 +100,17 @@ module mpla_chan_timebase (
     end else begin
       base_valid <= accumulate;
       if (accumulate) begin
-        base <= beat_mark ? cfg_offset : position_add(base, step4);
+        base <= base_next;
         base_data <= beat_data;
       end
     end
   end
 
   // Place the four lanes
+  assign lane1_addr = lane_address(base, cfg_step);
+  assign lane2_addr = lane_address(base, step2);
+  assign lane3_addr = lane_address(base, step3);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_valid <= 1'b0;
@@ -104,9 +120,9 @@ module mpla_chan_timebase (
       lane_valid <= base_valid;
       if (base_valid) begin
         lane_addr[9:0] <= base[22:13];
-        lane_addr[19:10] <= lane_address(base, cfg_step);
-        lane_addr[29:20] <= lane_address(base, step2);
-        lane_addr[39:30] <= lane_address(base, step3);
+        lane_addr[19:10] <= lane1_addr;
+        lane_addr[29:20] <= lane2_addr;
+        lane_addr[39:30] <= lane3_addr;
         lane_data <= base_data;
       end
     end

@@ -10,19 +10,23 @@ module mpla_sync #(
   output [WIDTH-1:0] q
 );
 
-  reg [STAGES*WIDTH-1:0] sync_q;
-
-  integer stage;
+  reg  [STAGES*WIDTH-1:0] sync_q;
+  wire [STAGES*WIDTH-1:0] sync_d;
 
   // Shift the foreign value through the stages
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sync_q <= {STAGES*WIDTH{1'b0}};
-    end else begin
-      sync_q[WIDTH-1:0] <= d;
-      for (stage = 1; stage < STAGES; stage = stage + 1)
-        sync_q[stage*WIDTH +: WIDTH] <= sync_q[(stage-1)*WIDTH +: WIDTH];
+  generate
+    if (STAGES > 1) begin : chain
+      assign sync_d = {sync_q[(STAGES-1)*WIDTH-1:0], d};
+    end else begin : single
+      assign sync_d = d;
     end
+  endgenerate
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sync_q <= {STAGES*WIDTH{1'b0}};
+    else
+      sync_q <= sync_d;
   end
 
   assign q = sync_q[STAGES*WIDTH-1 -: WIDTH];

@@ -167,7 +167,7 @@ module apb_core_bridge (
   assign code = payload_q[18:16];
   assign channel = payload_q[15:14];
   assign data = payload_q[13:0];
-  assign flag_index = data[4:0];
+  assign flag_index = {data[1:0], data[4:2]};
 
   always @(*) begin
     accept = 1'b1;

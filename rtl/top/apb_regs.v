@@ -11,8 +11,8 @@ module apb_regs (
   output [31:0] prdata,
   output        pready,
   output        pslverr,
-  output [11:0] ch_command,
-  input  [27:0] ch_status,
+  output [19:0] ch_command,
+  input  [35:0] ch_status,
   output [91:0] ch_step,
   output [91:0] ch_offset,
   output        fifo_push,
@@ -47,15 +47,18 @@ module apb_regs (
   reg         wait_q;
   reg         commit_q;
   reg  [7:0]  command_q;
-  reg  [3:0]  sequence_q;
+  reg  [11:0] count_q;
+  reg  [11:0] sequence_q;
+  wire [2:0]  count_next;
   reg  [91:0] step_q;
   reg  [91:0] offset_q;
-  wire [27:0] status_sync;
-  reg  [27:0] status_prev_q;
-  reg  [27:0] status_q;
+  wire [35:0] status_sync;
+  reg  [35:0] status_prev_q;
+  reg  [35:0] status_q;
   reg  [1:0]  settle_q;
   integer     i;
 
+  wire [1:0]  byte_offset_unused;
   wire        access;
   wire        complete;
   wire        is_global;
@@ -64,8 +67,8 @@ module apb_regs (
   wire [5:0]  global_index;
   wire [2:0]  channel_index;
   wire [1:0]  command_sel;
-  wire        sequence_sel;
-  wire [6:0]  status_sel;
+  wire [2:0]  sequence_sel;
+  wire [8:0]  status_sel;
   wire        stopped_ok;
   wire        hold_ok;
   wire [22:0] value;
@@ -74,7 +77,8 @@ module apb_regs (
   reg         to_core;
   reg  [2:0]  code;
 
-  // decode the address
+  // decode the address, ignoring the byte offset
+  assign byte_offset_unused = paddr[1:0];
   assign access = psel && !pready_q && !wait_q;
   assign complete = psel && penable && pready_q;
   assign is_global = paddr[11:8] == 4'h0;
@@ -85,13 +89,15 @@ module apb_regs (
   assign value = pwdata[22:0];
 
   // check the channel guards against own command and reported status
+  // The status must also echo the Gray-coded count of CH_CMD writes, so that a
+  // status from before the last write is never taken for its answer.
   assign command_sel = command_q[channel*2 +: 2];
-  assign sequence_sel = sequence_q[channel];
-  assign status_sel = status_q[channel*7 +: 7];
+  assign sequence_sel = sequence_q[channel*3 +: 3];
+  assign status_sel = status_q[channel*9 +: 9];
   assign stopped_ok = command_sel == CMD_STOP && status_sel[1:0] == 2'd0 && status_sel[3:2] == CMD_STOP
-                      && status_sel[6] == sequence_sel;
+                      && status_sel[8:6] == sequence_sel;
   assign hold_ok = command_sel == CMD_HOLD && status_sel[1:0] == 2'd2 && status_sel[3:2] == CMD_HOLD
-                   && status_sel[6] == sequence_sel;
+                   && status_sel[8:6] == sequence_sel;
 
   // answer or forward the access
   always @(*) begin
@@ -203,17 +209,21 @@ module apb_regs (
   end
 
   // write the channel registers when the access completes
+  assign count_next = count_q[channel*3 +: 3] + 3'd1;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_q <= 8'd0;
-      sequence_q <= 4'd0;
+      count_q <= 12'd0;
+      sequence_q <= 12'd0;
       step_q <= {4{23'd1}};
       offset_q <= 92'd0;
     end else if (complete && commit_q && is_channel) begin
       case (channel_index)
         3'd0: begin
           command_q[channel*2 +: 2] <= pwdata[1:0];
-          sequence_q[channel] <= !sequence_sel;
+          count_q[channel*3 +: 3] <= count_next;
+          sequence_q[channel*3 +: 3] <= count_next ^ {1'b0, count_next[2:1]};
         end
         3'd2: begin
           step_q[channel*23 +: 23] <= value;
@@ -233,7 +243,7 @@ module apb_regs (
 
   // synchronize channel status
   mpla_sync #(
-    .WIDTH  (28),
+    .WIDTH  (36),
     .STAGES (2)
   ) u_status_sync (
     .clk   (clk),
@@ -245,7 +255,7 @@ module apb_regs (
   // take a status only when two successive samples agree
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_prev_q <= 28'd0;
+      status_prev_q <= 36'd0;
       settle_q <= 2'd0;
     end else begin
       status_prev_q <= status_sync;
@@ -257,11 +267,11 @@ module apb_regs (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_q <= {4{7'b000_0011}};
+      status_q <= {4{9'b0_0000_0011}};
     end else if (settle_q == 2'd3) begin
       for (i = 0; i < 4; i = i + 1) begin
-        if (status_sync[i*7 +: 7] == status_prev_q[i*7 +: 7]) begin
-          status_q[i*7 +: 7] <= status_sync[i*7 +: 7];
+        if (status_sync[i*9 +: 9] == status_prev_q[i*9 +: 9]) begin
+          status_q[i*9 +: 9] <= status_sync[i*9 +: 9];
         end
       end
     end
@@ -270,8 +280,8 @@ module apb_regs (
   assign prdata = prdata_q;
   assign pready = pready_q;
   assign pslverr = pslverr_q;
-  assign ch_command = {sequence_q[3], command_q[7:6], sequence_q[2], command_q[5:4],
-                       sequence_q[1], command_q[3:2], sequence_q[0], command_q[1:0]};
+  assign ch_command = {sequence_q[11:9], command_q[7:6], sequence_q[8:6], command_q[5:4],
+                       sequence_q[5:3], command_q[3:2], sequence_q[2:0], command_q[1:0]};
   assign ch_step = step_q;
   assign ch_offset = offset_q;
 

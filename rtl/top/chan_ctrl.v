@@ -4,8 +4,8 @@ module chan_ctrl (
   input        clk,
   input        presetn,
   input        test_mode,
-  input  [2:0] command,
-  output [6:0] status,
+  input  [4:0] command,
+  output [8:0] status,
   output       ch_clk,
   output       ch_rst_n,
   output       run,
@@ -16,7 +16,6 @@ module chan_ctrl (
   input        sts_locked
 );
 
-  localparam [1:0] CMD_STOP = 2'd0;
   localparam [1:0] CMD_RUN  = 2'd1;
   localparam [1:0] CMD_HOLD = 2'd2;
 
@@ -31,10 +30,10 @@ module chan_ctrl (
   localparam [3:0] ST_HOLD     = 4'd8;
 
   wire       rst_n;
-  wire [2:0] command_sync;
-  reg  [2:0] command_prev_q;
-  reg  [2:0] command_held_q;
-  wire [2:0] command_now;
+  wire [4:0] command_sync;
+  reg  [4:0] command_prev_q;
+  reg  [4:0] command_held_q;
+  wire [4:0] command_now;
   wire       want_run;
   wire       want_hold;
   wire       want_stop;
@@ -45,7 +44,7 @@ module chan_ctrl (
   reg        run_q;
   reg        clear_q;
   reg  [1:0] state_code;
-  reg  [6:0] status_q;
+  reg  [8:0] status_q;
 
   // synchronize presetn to the channel clock
   mpla_reset_sync u_reset_sync (
@@ -55,9 +54,9 @@ module chan_ctrl (
     .rst_n_out (rst_n)
   );
 
-  // synchronize the command code and its sequence bit
+  // synchronize the command code and its write count
   mpla_sync #(
-    .WIDTH  (3),
+    .WIDTH  (5),
     .STAGES (2)
   ) u_command_sync (
     .clk   (clk),
@@ -69,8 +68,8 @@ module chan_ctrl (
   // take a new code only when two successive samples agree
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      command_prev_q <= 3'd0;
-      command_held_q <= 3'd0;
+      command_prev_q <= 5'd0;
+      command_held_q <= 5'd0;
     end else begin
       command_prev_q <= command_sync;
       command_held_q <= command_now;
@@ -206,9 +205,9 @@ module chan_ctrl (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_q <= 7'b000_0011;
+      status_q <= 9'b0_0000_0011;
     end else begin
-      status_q <= {command_held_q[2], sts_locked, sts_sat, command_held_q[1:0], state_code};
+      status_q <= {command_held_q[4:2], sts_locked, sts_sat, command_held_q[1:0], state_code};
     end
   end
 
