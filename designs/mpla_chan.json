@@ -70,7 +70,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 15,
   "instance": "dut.u_chan0",
   "plusargs": [
    "+test=workload",
@@ -80,8 +80,13 @@
    "+test=resets_both",
    "+test=readout",
    "+test=apb_errors",
-   "+test=review_cases"
-  ]
+   "+test=review_cases",
+   "+test=fits",
+   "+test=stop_restart +seed=2",
+   "+test=review_cases +seed=3",
+   "+test=resets_core +seed=4"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/mpla_model.py",

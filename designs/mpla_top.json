@@ -86,7 +86,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 15,
   "plusargs": [
    "+test=workload",
    "+test=stop_restart",
@@ -95,15 +95,21 @@
    "+test=resets_both",
    "+test=readout",
    "+test=apb_errors",
-   "+test=review_cases"
-  ]
+   "+test=review_cases",
+   "+test=fits",
+   "+test=stop_restart +seed=2",
+   "+test=review_cases +seed=3",
+   "+test=resets_core +seed=4"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/mpla_model.py",
  "macros": [
   "RM_IHPSG13_2P_1024x32_c2_bm_bist",
   "RM_IHPSG13_1P_256x32_c2_bm_bist",
-  "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  "RM_IHPSG13_1P_512x32_c2_bm_bist",
+  "mpla_chan"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

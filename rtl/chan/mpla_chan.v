@@ -72,14 +72,12 @@ module mpla_chan (
   genvar lane;
 
   // Capture the sample bus on the falling edge
-  always @(negedge ch_clk or negedge ch_rst_n) begin
-    if (!ch_rst_n) begin
-      fall_data <= 48'd0;
-      fall_mark <= 1'b0;
-    end else begin
-      fall_data <= smp_data;
-      fall_mark <= smp_mark;
-    end
+  // These registers have no reset: a reset released on the rising edge would
+  // have to be recovered by the falling edge half a cycle later, and the
+  // retiming registers behind them are reset anyway.
+  always @(negedge ch_clk) begin
+    fall_data <= smp_data;
+    fall_mark <= smp_mark;
   end
 
   // Retime to the rising edge

@@ -211,31 +211,41 @@ module apb_regs (
   // write the channel registers when the access completes
   assign count_next = count_q[channel*3 +: 3] + 3'd1;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      command_q <= 8'd0;
-      count_q <= 12'd0;
-      sequence_q <= 12'd0;
-      step_q <= {4{23'd1}};
-      offset_q <= 92'd0;
-    end else if (complete && commit_q && is_channel) begin
-      case (channel_index)
-        3'd0: begin
-          command_q[channel*2 +: 2] <= pwdata[1:0];
-          count_q[channel*3 +: 3] <= count_next;
-          sequence_q[channel*3 +: 3] <= count_next ^ {1'b0, count_next[2:1]};
+  genvar slot;
+
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : channel_slot
+      wire write_slot;
+
+      assign write_slot = complete && commit_q && is_channel && channel == slot;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          command_q[slot*2 +: 2] <= 2'd0;
+          count_q[slot*3 +: 3] <= 3'd0;
+          sequence_q[slot*3 +: 3] <= 3'd0;
+          step_q[slot*23 +: 23] <= 23'd1;
+          offset_q[slot*23 +: 23] <= 23'd0;
+        end else if (write_slot) begin
+          case (channel_index)
+            3'd0: begin
+              command_q[slot*2 +: 2] <= pwdata[1:0];
+              count_q[slot*3 +: 3] <= count_next;
+              sequence_q[slot*3 +: 3] <= count_next ^ {1'b0, count_next[2:1]};
+            end
+            3'd2: begin
+              step_q[slot*23 +: 23] <= value;
+            end
+            3'd3: begin
+              offset_q[slot*23 +: 23] <= value;
+            end
+            default: begin
+            end
+          endcase
         end
-        3'd2: begin
-          step_q[channel*23 +: 23] <= value;
-        end
-        3'd3: begin
-          offset_q[channel*23 +: 23] <= value;
-        end
-        default: begin
-        end
-      endcase
+      end
     end
-  end
+  endgenerate
 
   // push pattern words
   assign fifo_push = complete && commit_q && is_global && global_index == 6'd5;

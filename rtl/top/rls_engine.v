@@ -245,7 +245,10 @@ module rls_engine #(
     end
   end
 
-  // Select the products to issue
+  // Select the products to issue. The coefficient products of an observation wait for the divide
+  // of the next one, where the lanes are idle. P words go out one diagonal at a time, so that the
+  // words of a cycle lie in distinct rows and distinct columns and every row sum of the next
+  // observation takes at most two of them.
   always @(*) begin
     issue_valid = 1'b0;
     issue_type = OP_COEF;
@@ -316,7 +319,7 @@ module rls_engine #(
     .quotient  (reciprocal)
   );
 
-  // Keep P times x as operands and clear the sums for the next observation
+  // Keep P times x as operands
   always @(posedge clk) begin : keep_px
     integer m;
     if (state == S_SUM) begin

@@ -1,0 +1,112 @@
+# mpla_top scan shift mode
+
+# Clocks, every one at the tester's 25 MHz
+foreach name {ch0_clk ch1_clk ch2_clk ch3_clk core_clk pclk} {
+  create_clock -name $name -period 40.0 [get_ports $name]
+}
+set_clock_uncertainty -setup 1.200 [all_clocks]
+set_clock_uncertainty -hold 0.050 [all_clocks]
+
+# Variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Shift with every clock gate open and the reset synchronizers bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Board drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.01 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Functional port budgets carry over, so that the board meets one set of
+# numbers. In shift the period leaves them ample room.
+
+# Sample bus, against the clock at the pins
+foreach channel {0 1 2 3} {
+  set samples [get_ports [list ch${channel}_data* ch${channel}_mark]]
+  set_input_delay -clock ch${channel}_clk -min 1.0 $samples
+  set_input_delay -clock ch${channel}_clk -max 4.0 $samples
+}
+
+# Result stream
+set core [at_mean_arrival core_clk]
+set_input_delay {*}$core -min 0.0 [get_ports res_tready]
+set_input_delay {*}$core -max 3.9 [get_ports res_tready]
+set_output_delay {*}$core -min 0.0 [get_ports {res_tdata* res_tvalid res_tlast}]
+set_output_delay {*}$core -max 3.9 [get_ports {res_tdata* res_tvalid res_tlast}]
+
+# APB
+set apb [at_mean_arrival pclk]
+set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$apb -min 0.0 $apb_inputs
+set_input_delay {*}$apb -max 8.0 $apb_inputs
+set_output_delay {*}$apb -min 0.0 $apb_outputs
+set_output_delay {*}$apb -max 8.0 $apb_outputs
+
+# Scan ports, chains 0 to 3 on the channel clocks, 4 on core_clk, 5 on pclk
+set chain_clocks {ch0_clk ch1_clk ch2_clk ch3_clk core_clk pclk}
+foreach clock $chain_clocks chain {0 1 2 3 4 5} {
+  set budget [expr {0.2 * [get_property [get_clocks $clock] period]}]
+  set_input_delay -clock $clock -min 0.0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay -clock $clock -max $budget [get_ports "scan_in\[$chain\]"]
+  set_output_delay -clock $clock -min 0.0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay -clock $clock -max $budget [get_ports "scan_out\[$chain\]"]
+}
+
+# Both resets are asynchronous. In test mode they reach every register
+# directly, past the bypassed synchronizers, and stay released while
+# shifting, so their ports are only bounded, to half the period.
+set reset_ports [get_ports {presetn core_rst_n}]
+set_max_delay 20.0 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# Find the first stage of every synchronizer, that is, each flop of a sync_q
+# chain whose data, followed back through buffers, does not come from the
+# same chain. The reset synchronizers start from a tie cell and have no
+# crossing path.
+set first_stages {}
+foreach register [get_cells -hierarchical *sync_q*] {
+  if {![regexp {^(.*[./])sync_q\[} [get_full_name $register] -> chain]} continue
+  set data [get_pins -of_objects $register -filter "direction == input && name == D"]
+  if {![llength $data]} continue
+  set pin $data
+  while {1} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} break
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  if {[llength $driver] != 1} continue
+  if {[string first "${chain}sync_q\[" [get_full_name $cell]] == 0} continue
+  if {[string match sg13g2_tie* [get_property $cell ref_name]]} continue
+  lappend first_stages $data
+}
+
+# Bound every crossing into a synchronizer, Gray pointers included, to 4 ns.
+# That is under half the shortest period, so a pointer's bits also arrive
+# within one period of either clock. Hold does not apply across the crossing.
+set_max_delay 4.0 -ignore_clock_latency -to $first_stages
+set_false_path -hold -to $first_stages
+
+# The timebase settings are written only while their channel is stopped, and
+# enter the partition without a synchronizer. Bound them like a crossing.
+set settings [get_pins {u_chan*/cfg_step* u_chan*/cfg_offset*}]
+set_max_delay 4.0 -ignore_clock_latency -to $settings
+set_false_path -hold -to $settings
+
+# The register bridge's request and answer, and the pattern words, are read
+# only after their toggle or write pointer has passed a synchronizer, so they
+# need only the same bound.
+set requests [get_cells -hierarchical {*payload_q* *storage_q*}]
+set_max_delay 4.0 -ignore_clock_latency -from $requests -to [get_clocks core_clk]
+set_false_path -hold -from $requests -to [get_clocks core_clk]
+set answers [get_cells -hierarchical {*answer_data_q* *answer_error_q*}]
+set_max_delay 4.0 -ignore_clock_latency -from $answers -to [get_clocks pclk]
+set_false_path -hold -from $answers -to [get_clocks pclk]

@@ -1,0 +1,37 @@
+# Top settings
+
+set design mpla_top
+set partition mpla_chan
+set partition_pattern {^u_chan([0-3])$}
+set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+set coefficient_memory RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# Floorplan
+set utilization 0.56
+set core_margin_x 4.80
+set core_margin_y 3.78
+set channel_max 25.0
+set strip_min 20.0
+set partition_halo 2.88
+set sram_halo 10.0
+set sram_gap 7.56
+set sram_turned R90
+set sram_upright {R0 MX}
+
+# Turn the memories only where the region is narrower than they lie, unless
+# a trial run asks for one orientation (turned or upright)
+set sram_orientation auto
+if {[info exists ::env(TOP_SRAM_ORIENTATION)]} {
+  set sram_orientation $::env(TOP_SRAM_ORIENTATION)
+}
+
+# Pins, by the stretch of the edge that faces their logic
+set west_pins {data* mark clk}
+set south_east_pins {apb_* pclk presetn}
+set north_east_pins {res_* core_clk core_rst_n scan_* test_mode}
+set east_stretch 360.0
+set pin_layers {Metal3 Metal5}
+
+# Routing
+set signal_layers Metal2-TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
