@@ -97,7 +97,7 @@
    "+test=apb_errors",
    "+test=review_cases",
    "+test=fits",
-   "+test=stop_restart +seed=2",
+   "+test=lanes",
    "+test=review_cases +seed=3",
    "+test=resets_core +seed=4"
   ],

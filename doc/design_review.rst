@@ -45,7 +45,7 @@ run recorded in runs/. The status of each cover is kept in the README.
      - Beats are taken within seven cycles of the restart, but nothing is
        accumulated until the first marked beat.
      - ``stop_restart`` (marked beat in the first cycle), ``review_cases``
-       (marked beat at a random later cycle)
+       and ``lanes`` (marked beat at a random later cycle)
    * - R4
      - A ``CH_STEP`` write 40 ns after a RUN command was accepted because the
        stopped status lagged by two ``pclk`` edges.
@@ -107,7 +107,8 @@ run recorded in runs/. The status of each cover is kept in the README.
      - The locked flag is cleared whenever ``run`` is low, so after every rise
        of ``run`` accumulation waits for a marked beat. The reference model
        follows the same rule.
-     - ``review_cases`` (resume from hold)
+     - ``review_cases`` and ``lanes`` (resume from hold, lock flag before
+       and after the mark)
    * - S2
      - A two-bit command changing from run to hold could be sampled as stop
        for one cycle, which would clear the banks.

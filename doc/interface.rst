@@ -43,9 +43,8 @@ Scan chain k for k = 0 to 3 holds the flops of the ``chk_clk`` domain
 ``pclk`` domain.
 
 Samples are unsigned integers from 0 to 4095. The bus is sampled on the
-falling edge of ``chN_clk``. It must be stable from 1.0 ns to 4.0 ns after the
-rising edge and may change only in that window, so it is held for the rest of
-the period.
+falling edge of ``chN_clk``. It changes between 1.0 ns and 4.0 ns after the
+rising edge and is stable for the rest of the period.
 
 Reset
 -----

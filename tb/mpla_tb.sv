@@ -66,6 +66,9 @@ module mpla_tb;
   int mark_period [4] = '{0, 0, 0, 0};
   int next_mark [4] = '{0, 0, 0, 0};
   int mark_at [4] = '{-1, -1, -1, -1};
+  int gap_mark [4] = '{0, 0, 0, 0};
+  int gap_until [4] = '{-1, -1, -1, -1};
+  int unsigned gap_state [4] = '{32'h3C6E_F372, 32'h2F1B_8A4D, 32'h6A09_E667, 32'h1B87_3593};
   int generator_base [4] = '{0, 0, 0, 0};
   int unsigned noise_state [4] = '{32'h1F2E_3D4C, 32'h5B6A_7988, 32'h0A1B_2C3D, 32'h7E6F_5D4C};
   bit case_active [4] = '{0, 0, 0, 0};
@@ -212,6 +215,15 @@ module mpla_tb;
     if (mark_period[c] != 0 && k >= next_mark[c]) begin
       mark = 1'b1;
       next_mark[c] = k + mark_period[c];
+    end
+
+    // Mark again 1 to 3 beats later, so that each lane returns to a bin after one, two or three beats
+    if (k >= gap_mark[c] && k <= gap_until[c]) begin
+      mark = 1'b1;
+      gap_state[c] ^= gap_state[c] << 13;
+      gap_state[c] ^= gap_state[c] >> 17;
+      gap_state[c] ^= gap_state[c] << 5;
+      gap_mark[c] = k + 1 + int'(gap_state[c] % 3);
     end
 
     // Shape the samples as a pulse response with a little noise
@@ -436,6 +448,7 @@ module mpla_tb;
       "apb_errors": bench.test_apb_errors();
       "review_cases": bench.test_review_cases();
       "fits": bench.test_fits();
+      "lanes": bench.test_lanes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

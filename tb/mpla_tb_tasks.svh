@@ -198,6 +198,20 @@
     next_mark[c] = run_reference[c] + delay + period;
   endtask
 
+  // Write RUN with no mark for a while, then a first mark, then marks 1 to 3 beats apart for some beats
+  task automatic start_run_gaps(int c, int delay, int gap_beats);
+    mark_all[c] = 1'b0;
+    mark_period[c] = 0;
+    mark_until[c] = -1;
+    mark_at[c] = -1;
+    gap_until[c] = -1;
+    apb_write(ch_reg(c, CH_CMD), RUN, 0);
+    run_reference[c] = reference_beat(c, apb_done_time);
+    mark_at[c] = run_reference[c] + delay;
+    gap_mark[c] = mark_at[c] + 1;
+    gap_until[c] = mark_at[c] + gap_beats;
+  endtask
+
   task automatic hold_channel(int c);
     apb_write(ch_reg(c, CH_CMD), HOLD, 0);
     hold_reference[c] = reference_beat(c, apb_done_time);
@@ -530,9 +544,21 @@
     apb_read(FIT_CYCLES, 0);
     note($sformatf("fit of channel %0d phase %0d: %0d observations, FIT_CYCLES %0d, %0d cycles to the header",
                    c, phase, fit_observations, last_data, fit_elapsed));
-    if (last_data > fit_elapsed || last_data < 16 * fit_observations)
-      fail($sformatf("FIT_CYCLES %0d outside %0d to %0d", last_data, 16 * fit_observations, fit_elapsed));
+    check_fit_cycles(last_data, fit_elapsed, 1'b1);
   endtask
+
+  // FIT_CYCLES lies within the cycles that the bench counts from the CH_FIT write to the header; where
+  // nothing else holds the header back it is at least half of them
+  function automatic void check_fit_cycles(logic [31:0] cycles, int elapsed, bit header_free);
+    int lowest = 16 * fit_observations;
+    if (header_free && (elapsed + 1) / 2 > lowest)
+      lowest = (elapsed + 1) / 2;
+    if (lowest < 1)
+      lowest = 1;
+    if (cycles < lowest || cycles > elapsed)
+      fail($sformatf("FIT_CYCLES %0d outside %0d to %0d for %0d observations", cycles, lowest, elapsed,
+                     fit_observations));
+  endfunction
 
   // Queue pattern words and check the prediction that they give
   task automatic predict_and_check(int c, int phase, int length, bit words_first);

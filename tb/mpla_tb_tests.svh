@@ -1127,6 +1127,7 @@
   task automatic test_fits();
     int phase;
     int empty_phase;
+    logic [31:0] dense_cycles;
     watchdog_ns = 900000.0;
     power_up();
     program_channel(0, 32'h0_E5A3, random_range(0, MODULUS - 1));
@@ -1151,8 +1152,16 @@
         empty_phase = p;
     end
     fit_and_check(1, (cfg_offset[1] >> 13) & 7);
-    if (empty_phase >= 0)
+    dense_cycles = last_data;
+
+    // An empty phase must report a shorter fit than a full one
+    if (empty_phase < 0) begin
+      fail("channel 1 has no empty phase to fit");
+    end else begin
       fit_and_check(1, empty_phase);
+      if (last_data >= dense_cycles)
+        fail($sformatf("FIT_CYCLES %0d for an empty phase, %0d for a full one", last_data, dense_cycles));
+    end
 
     // Predictions of one bit, one word, a word and a bit, and the longest
     ready_mode = 1;
@@ -1164,4 +1173,196 @@
     predict_and_check(0, (phase + 5) % 8, 512, 1'b0);
     ready_mode = 1;
     predict_and_check(1, (cfg_offset[1] >> 13) & 7, 127, 1'b1);
+
+    // A fit and a readout wait behind a stalled prediction
+    overlap_packets(0, phase, 1, (cfg_offset[1] >> 13) & 7, 0, random_range(0, 7));
+  endtask
+
+  // Hold res_tready low through a 512-value prediction while a fit finishes and a readout is requested,
+  // then release it. Every packet must come out whole and exact, in any order.
+  task automatic overlap_packets(int c, int phase, int fit_channel, int fit_phase, int read_channel,
+                                 int read_phase);
+    int expected [9];
+    int observations;
+    int elapsed;
+    longint start;
+    real limit;
+    bit read_open;
+    bit seen [4] = '{0, 0, 0, 0};
+    string order;
+    int flag = 1 << (8 * fit_channel + fit_phase);
+
+    ready_mode = 0;
+    queue_prediction(c, phase, 512, 1'b1);
+    limit = $realtime + 5000.0;
+    while (!stream_sampled_valid && $realtime < limit)
+      @(posedge core_clk);
+    if (!stream_sampled_valid)
+      fail("prediction header does not reach the stream");
+
+    // Fit while the prediction is stalled; the valid flag rises with the last coefficient write
+    apb_write(ch_reg(fit_channel, CH_FIT), fit_phase, 0);
+    start = core_cycle;
+    fit_valid &= ~flag;
+    load_fit_operands(fit_channel, fit_phase);
+    reference_fit();
+    expected = fit_w;
+    observations = fit_observations;
+    limit = $realtime + 200000.0;
+    do
+      apb_read(FIT_VALID, 0);
+    while ((last_data & flag) == 0 && $realtime < limit);
+    elapsed = int'(core_cycle - start);
+    if ((last_data & flag) == 0)
+      fail($sformatf("fit of channel %0d phase %0d beside a stalled prediction does not finish", fit_channel,
+                     fit_phase));
+    fit_valid |= flag;
+    for (int i = 0; i < 9; i++)
+      coefficient[fit_channel][fit_phase][i] = expected[i];
+    check_read(CORE_STAT, 32'h5, 32'hD);
+
+    // Add a readout, so that all three sources wait at once
+    apb_write(ch_reg(read_channel, CH_READ), read_phase, ANY);
+    read_open = !last_error;
+    if (!read_open)
+      note("CH_READ refused while a fit packet waits");
+    #2000.0;
+    note($sformatf("release the stream: prediction, fit%0s waiting", read_open ? " and readout" : ""));
+    ready_mode = 2;
+    ready_percent = 60;
+    order = "";
+    repeat (read_open ? 3 : 2) begin
+      get_packet(100000.0);
+      if (packet.size() == 0)
+        continue;
+      order = {order, " ", packet[0][31:28] == 1 ? "readout" : packet[0][31:28] == 2 ? "fit" : "prediction"};
+      if (seen[packet[0][29:28]])
+        fail($sformatf("second packet of type %0d, header %08h", packet[0][31:28], packet[0]));
+      seen[packet[0][29:28]] = 1'b1;
+      case (packet[0][31:28])
+        1: if (parse_readout(read_channel, 1'b0, read_phase, 1'b0) == READOUT_COMPLETE)
+             void'(compare_read(read_channel, 1'b0, read_phase, "readout behind a stalled prediction"));
+        2: begin
+          if (packet.size() != 10 || packet[0] != header_word(2, fit_channel, fit_phase, 1'b0, 1'b0, 9))
+            fail($sformatf("fit behind a stalled prediction: header %08h, %0d words", packet[0], packet.size()));
+          else
+            for (int i = 0; i < 9; i++)
+              if (packet[i + 1] != expected[i])
+                fail($sformatf("fit behind a stalled prediction: w%0d is %08h, expected %08h", i,
+                               packet[i + 1], expected[i]));
+        end
+        3: compare_prediction(c, phase, 512);
+        default: fail($sformatf("packet with header %08h", packet[0]));
+      endcase
+    end
+    note($sformatf("packets came in the order%s", order));
+    if (!seen[2] || !seen[3] || (read_open && !seen[1]))
+      fail($sformatf("packets behind a stalled prediction: readout %0d, fit %0d, prediction %0d", seen[1],
+                     seen[2], seen[3]));
+    ready_mode = 1;
+    check_read(FIT_VALID, fit_valid);
+
+    // The fit ended before the flag was seen, so FIT_CYCLES is below that count
+    apb_read(FIT_CYCLES, 0);
+    fit_observations = observations;
+    check_fit_cycles(last_data, elapsed, 1'b0);
+    note($sformatf("fit beside a prediction: FIT_CYCLES %0d, flag seen after %0d cycles", last_data, elapsed));
+  endtask
+
+  // Steps that bring each lane back to a bin every third, every second or every beat, or a free one
+  function automatic int hazard_step(int kind);
+    case (kind)
+      0: return MODULUS / 12 + random_range(1, 40);
+      1: return MODULUS / 8 + random_range(1, 40);
+      2: return MODULUS / 4 + random_range(1, 40);
+      default: return random_range(1, MODULUS - 1);
+    endcase
+  endfunction
+
+  // Run every channel from a late first mark, mark 1 to 3 beats apart for a while, then let the lanes
+  // step on their own, and compare every bin
+  task automatic lane_round(string what);
+    int first [4];
+    for (int c = 0; c < 4; c++) begin
+      start_run_gaps(c, random_range(200, 350), random_range(200, 400));
+      first[c] = mark_at[c];
+    end
+
+    // Unmarked beats after RUN are not accumulated, so the channels are not locked yet
+    for (int c = 0; c < 4; c++) begin
+      wait_status(c, STATUS_RUN);
+      if (beat_count[c] + 10 > first[c])
+        fail($sformatf("%s: channel %0d reached its first mark before its lock flag was read", what, c));
+      else
+        check_read(ch_reg(c, CH_STATUS), 32'h05, 32'h2F);
+    end
+    for (int c = 0; c < 4; c++) begin
+      wait_beats(c, first[c] + 40 - beat_count[c]);
+      check_read(ch_reg(c, CH_STATUS), 32'h25, 32'h2F);
+    end
+    for (int c = 0; c < 4; c++)
+      wait_beats(c, gap_until[c] + 300 - beat_count[c]);
+
+    for (int c = 0; c < 4; c++)
+      hold_channel(c);
+    for (int c = 0; c < 4; c++) begin
+      read_window(c, first[c], first[c], hold_reference[c] - 8, hold_reference[c] + 40, what);
+      check_channel_flags(c, STATUS_HOLD);
+      check_read(ch_reg(c, CH_STATUS), 32'h20, 32'h20);
+    end
+    note($sformatf("%s: bins of all four channels match beats %0d..%0d, %0d..%0d, %0d..%0d and %0d..%0d", what,
+                   window_first[0], window_last[0], window_first[1], window_last[1], window_first[2],
+                   window_last[2], window_first[3], window_last[3]));
+  endtask
+
+  // Bins hit again one, two and three beats later, and late first marks, on every channel
+  task automatic test_lanes();
+    int kind;
+    watchdog_ns = 900000.0;
+    power_up();
+    kind = random_range(0, 3);
+    for (int c = 0; c < 4; c++)
+      program_channel(c, hazard_step((kind + c) % 4), random_range(0, MODULUS - 1));
+    note($sformatf("steps %06h %06h %06h %06h", cfg_step[0], cfg_step[1], cfg_step[2], cfg_step[3]));
+    note("run from stopped with a late first mark");
+    lane_round("from stopped");
+    note("run from hold with a late first mark");
+    lane_round("from hold");
+
+    // A run without any mark accumulates nothing and leaves the channel unlocked
+    note("run from hold without a mark");
+    for (int c = 0; c < 4; c++) begin
+      mark_period[c] = 0;
+      mark_until[c] = -1;
+      mark_at[c] = -1;
+      gap_until[c] = -1;
+      apb_write(ch_reg(c, CH_CMD), RUN, 0);
+      run_reference[c] = reference_beat(c, apb_done_time);
+    end
+    for (int c = 0; c < 4; c++) begin
+      wait_status(c, STATUS_RUN);
+      wait_beats(c, 50);
+      check_read(ch_reg(c, CH_STATUS), 32'h05, 32'h2F);
+    end
+    for (int c = 0; c < 4; c++)
+      hold_channel(c);
+    for (int c = 0; c < 4; c++) begin
+      check_read(ch_reg(c, CH_STATUS), 32'h0A, 32'h2F);
+      read_window(c, run_reference[c], run_reference[c], hold_reference[c] - 8, hold_reference[c] + 40,
+                  "run without a mark", 1'b1);
+    end
+
+    // Hold from stopped shows no lock either
+    note("stop, change the steps, hold and run again");
+    for (int c = 0; c < 4; c++)
+      stop_channel(c);
+    for (int c = 0; c < 4; c++)
+      program_channel(c, hazard_step((kind + c + 2) % 4), random_range(0, MODULUS - 1));
+    note($sformatf("steps %06h %06h %06h %06h", cfg_step[0], cfg_step[1], cfg_step[2], cfg_step[3]));
+    for (int c = 0; c < 4; c++)
+      hold_channel(c);
+    wait_pclk(20);
+    for (int c = 0; c < 4; c++)
+      check_read(ch_reg(c, CH_STATUS), 32'h0A, 32'h2F);
+    lane_round("after hold from stopped");
   endtask
