@@ -46,6 +46,7 @@ step signoff_chan signoff_step "$out/signoff_chan.txt" signoff/mpla_chan.toml --
 step signoff_top signoff_step "$out/signoff_top.txt" signoff/mpla_top.toml --only lock,design,bench,mutants --out build/signoff/ci_mpla_top
 step chan_place make chan-ci NUM_CORES="$threads"
 step early_chan signoff_step "$out/early_chan.txt" signoff/mpla_chan.toml --early build/mpla_chan/3_place.odb
+step top_synth make top-synth NUM_CORES="$threads"
 step early_top signoff_step "$out/early_top.txt" signoff/mpla_top.toml --early build/mpla_top/1_synth.v
 step xcheck make xcheck
 

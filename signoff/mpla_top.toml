@@ -29,3 +29,16 @@ name = "mpla_chan"
 lef = "build/mpla_chan/views/mpla_chan.lef"
 gds = "build/mpla_chan/6_final.gds"
 lib = { slow = "build/mpla_chan/views/mpla_chan_slow.lib", fast = "build/mpla_chan/views/mpla_chan_fast.lib", typical = "build/mpla_chan/views/mpla_chan_typ.lib" }
+
+# Drivers and loads of the board side
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan shift at 25 MHz: every port gets a fifth of the period on its own clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
