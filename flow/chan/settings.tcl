@@ -19,6 +19,34 @@ set west_pins {smp_data* smp_mark ch_clk ch_rst_n run clear idle busy sts_* scan
 set east_pins {core_clk core_rst_n rd_* cfg_* scan_en test_mode scan_in[1] scan_out[1]}
 set pin_layers {Metal3 Metal5}
 
+# Clock tree. The trunk crosses the 2.8 mm strip from the west pin, so it is
+# repeated every 300 um with large buffers: at 100 um the ch_clk tree took
+# 3.3 ns against the 2.7 ns budget. The clock gates and banks form the
+# tree builder's macro tree, clustered here within 300 um, since by default
+# one of its leaves spanned 1.4 mm.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_macro_cluster_size 8
+set cts_macro_cluster_diameter 300
+set cts_buffer_distance 300
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Bank clocks, hung on the built tree 0.15 ns ahead of the registers' mean
+# at the slow corner. A stage counts the buffer and its wire.
+set bank_clock ch_clk
+set bank_clock_pins {A_CLK B_CLK}
+set bank_clock_buffer sg13g2_buf_8
+set bank_clock_lead 0.15
+set bank_clock_stage 0.15
+set bank_clock_reach 150.0
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.05
+
 # Routing
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

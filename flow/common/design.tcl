@@ -43,10 +43,12 @@ proc std_cell_area {} {
   return $area
 }
 
-# Read a saved stage with its timing views and constraints
-proc load_stage {odb macros sdc} {
+# Read a saved stage with its timing views and constraints. Once the clock
+# tree is built, the port budgets count from the registers' mean arrival.
+proc load_stage {odb macros sdc {tree_built 0}} {
   read_db $odb
   read_kit_libs $macros
-  read_constraints $sdc
   set_kit_rc
+  set ::clock_tree_built $tree_built
+  read_constraints $sdc
 }

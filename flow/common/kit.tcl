@@ -28,3 +28,6 @@ proc set_kit_rc {} {
   source $::platform_dir/setRC.tcl
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 }
+
+# Extraction rules, nominal; the corners scale the wire capacitance
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

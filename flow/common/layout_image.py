@@ -7,6 +7,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
+routed = sys.argv[3:] == ["routed"]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram_lef = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
 
@@ -34,6 +35,13 @@ shown = {
     (30, 2): ("#008000", 0),
     (67, 2): ("#008000", 0),
 }
+# Add the signal layers below the straps for a routed layout
+if routed:
+    shown.update({
+        (10, 0): ("#a0a0a0", 0),
+        (30, 0): ("#60b060", 0),
+        (50, 0): ("#b060b0", 0),
+    })
 view.clear_layers()
 layout = view.active_cellview().layout()
 for index in layout.layer_indexes():

@@ -47,35 +47,15 @@ set partition_master [[lindex $partitions 0] getMaster]
 set partition_width [expr {double([$partition_master getWidth]) / $dbu}]
 set partition_height [expr {double([$partition_master getHeight]) / $dbu}]
 
-# Find each channel controller through the clock gate that drives its
-# partition's clock pin, and its port buffers through the channel's ports
-set controls {}
+# Measure each channel's controller and port buffers
 set control_area {}
 foreach inst $partitions n {0 1 2 3} {
-  set driver [[[$inst findITerm ch_clk] getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "[$inst getName]/ch_clk has no driver"
-  }
-  set prefix [lindex [split [[$driver getInst] getName] /] 0]
-  set members {}
-  foreach cell [$block getInsts] {
-    if {[string match $prefix/* [$cell getName]]} {
-      lappend members $cell
-    }
-  }
-  foreach bterm [find_ports [lmap suffix $west_pins { string cat ch${n}_ $suffix }]] {
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] getType] eq "CORE"} {
-        lappend members [$iterm getInst]
-      }
-    }
-  }
+  lassign [channel_cells $inst $n] prefix members
   set area 0.0
   foreach cell $members {
     set master [$cell getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
-  lappend controls $members
   lappend control_area $area
   puts [format "Channel %d: controller %s, %d cells with port buffers, %.0f um2" $n $prefix \
     [llength $members] $area]
@@ -88,6 +68,22 @@ foreach sram $srams {
   set master [$sram getMaster]
   set sram_area [expr {$sram_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+
+# Clock tree plan. The channel's domain spans both levels, and its skew of
+# 0.5 ns counts across them. The partition's flops sit L (at most 2.7 ns)
+# behind its ch_clk pin, as its timing view gives. From chN_clk the top
+# builds two branches in the west strip: one to the clock gate, whose output
+# drives ch_clk with the delay T - L, and one to the controller's flops with
+# the delay T itself, T being 4.35 ns, so that both levels' flops meet at
+# T within 0.25 ns and stay under the 4.6 ns from the pin. run, clear and
+# ch_rst_n, idle and busy are then plain paths of one domain, and removal at
+# the partition's flops is met by that balance. core_clk follows the port
+# budgets of the partition: the top's core registers at about 2.45 ns, inside
+# its own 2.7 ns, and the partitions' core flops at about 4.35 ns, so the
+# partitions' core_clk pins are fed first. pclk has only top registers,
+# within 2.7 ns. The memories' clock pins are taken off the net for the tree
+# builder and joined to the register tree afterwards, so that the macro
+# tree does not clock them early.
 
 # Stack the partitions along the west edge with plain channels between
 # them. A partition stands at a multiple of the strap pitch from the die
@@ -205,34 +201,6 @@ foreach inst $partitions {
   odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]
 }
 cut_rows
-
-# Fence each channel controller and its port buffers into the strip beside
-# its partition, where it meets the partition's clock, reset and control pins.
-#
-# Clock tree plan. The channel's domain spans both levels, and its skew of
-# 0.5 ns counts across them. The partition's flops sit L (at most 2.7 ns)
-# behind its ch_clk pin, as its timing view gives. From chN_clk the top
-# builds two branches in this strip: one to the clock gate, whose output
-# drives ch_clk with the delay T - L, and one to the controller's flops with
-# the delay T itself, T being 4.35 ns, so that both levels' flops meet at
-# T within 0.25 ns and stay under the 4.6 ns from the pin. run, clear and
-# ch_rst_n, idle and busy are then plain paths of one domain, and removal at
-# the partition's flops is met by that balance. core_clk follows the port
-# budgets of the partition: the top's core registers at about 2.45 ns, inside
-# its own 2.7 ns, and the partitions' core flops at about 4.35 ns, so the
-# partitions' core_clk pins are fed first. pclk has only top registers,
-# within 2.7 ns. The memories' clock pins are taken off the net for the tree
-# builder and joined to the register tree afterwards, so that the macro
-# tree does not clock them early.
-foreach inst $partitions members $controls n {0 1 2 3} {
-  set box [$inst getBBox]
-  set region [odb::dbRegion_create $block channel$n]
-  odb::dbBox_create $region [$core xMin] [$box yMin] [expr {[$box xMin] - $halo}] [$box yMax]
-  set group [odb::dbGroup_create $region channel$n]
-  foreach cell $members {
-    $group addInst $cell
-  }
-}
 
 # Split the tie cells so that each load has its own beside it
 foreach cell {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {

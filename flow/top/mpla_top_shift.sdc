@@ -23,40 +23,26 @@ set_load 0.01 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# Functional port budgets carry over, so that the board meets one set of
-# numbers. In shift the period leaves them ample room.
-
-# Sample bus, against the clock at the pins
-foreach channel {0 1 2 3} {
-  set samples [get_ports [list ch${channel}_data* ch${channel}_mark]]
-  set_input_delay -clock ch${channel}_clk -min 1.0 $samples
-  set_input_delay -clock ch${channel}_clk -max 4.0 $samples
+# Every port gets a fifth of the period on its own clock in shift. The scan
+# chains follow their domains: 0 to 3 the channel clocks, 4 core_clk and
+# 5 pclk.
+set groups {
+  ch0_clk {ch0_data* ch0_mark scan_in[0] scan_out[0]}
+  ch1_clk {ch1_data* ch1_mark scan_in[1] scan_out[1]}
+  ch2_clk {ch2_data* ch2_mark scan_in[2] scan_out[2]}
+  ch3_clk {ch3_data* ch3_mark scan_in[3] scan_out[3]}
+  core_clk {res_* scan_in[4] scan_out[4]}
+  pclk {apb_* scan_in[5] scan_out[5]}
 }
-
-# Result stream
-set core [at_mean_arrival core_clk]
-set_input_delay {*}$core -min 0.0 [get_ports res_tready]
-set_input_delay {*}$core -max 3.9 [get_ports res_tready]
-set_output_delay {*}$core -min 0.0 [get_ports {res_tdata* res_tvalid res_tlast}]
-set_output_delay {*}$core -max 3.9 [get_ports {res_tdata* res_tvalid res_tlast}]
-
-# APB
-set apb [at_mean_arrival pclk]
-set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_input_delay {*}$apb -min 0.0 $apb_inputs
-set_input_delay {*}$apb -max 8.0 $apb_inputs
-set_output_delay {*}$apb -min 0.0 $apb_outputs
-set_output_delay {*}$apb -max 8.0 $apb_outputs
-
-# Scan ports, chains 0 to 3 on the channel clocks, 4 on core_clk, 5 on pclk
-set chain_clocks {ch0_clk ch1_clk ch2_clk ch3_clk core_clk pclk}
-foreach clock $chain_clocks chain {0 1 2 3 4 5} {
-  set budget [expr {0.2 * [get_property [get_clocks $clock] period]}]
-  set_input_delay -clock $clock -min 0.0 [get_ports "scan_in\[$chain\]"]
-  set_input_delay -clock $clock -max $budget [get_ports "scan_in\[$chain\]"]
-  set_output_delay -clock $clock -min 0.0 [get_ports "scan_out\[$chain\]"]
-  set_output_delay -clock $clock -max $budget [get_ports "scan_out\[$chain\]"]
+dict for {clock names} $groups {
+  set ports [get_ports $names]
+  set inputs [get_ports $ports -filter "direction == input"]
+  set outputs [get_ports $ports -filter "direction == output"]
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -min 0.0 $inputs
+  set_input_delay {*}$outside -max 8.0 $inputs
+  set_output_delay {*}$outside -min 0.0 $outputs
+  set_output_delay {*}$outside -max 8.0 $outputs
 }
 
 # Both resets are asynchronous. In test mode they reach every register

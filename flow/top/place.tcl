@@ -9,7 +9,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # Place the cells once, then the pins by the logic they face
-set density 0.70
+set density 0.80
 global_placement -skip_io -density $density
 
 # Put each channel's pins on the west edge beside its partition
@@ -50,12 +50,47 @@ global_placement -timing_driven -routability_driven -density $density
 estimate_parasitics -placement
 write_db $build/4_gpl.odb
 
+# Fence each channel's controller and port buffers into the strip beside
+# its partition, where they meet its clock, reset and control pins. The
+# fences are made after global placement, since the placer does not settle
+# with them, and the legalizer then moves their cells in.
+set halo [expr {round($partition_halo * $dbu)}]
+foreach inst [find_macros $partition] {
+  regexp $partition_pattern [$inst getName] -> n
+  set box [$inst getBBox]
+  set region [odb::dbRegion_create $block channel$n]
+  odb::dbBox_create $region [$core xMin] [$box yMin] [expr {[$box xMin] - $halo}] [$box yMax]
+  set group [odb::dbGroup_create $region channel$n]
+  foreach cell [lindex [channel_cells $inst $n] 1] {
+    $group addInst $cell
+  }
+}
+
 # Repair slew, capacitance and fanout, and tie the new cells to the supplies
 repair_design
 detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+
+# Count the channel cells that the legalizer left outside their fence
+set outside 0
+foreach region [$block getRegions] {
+  set fence [lindex [$region getBoundaries] 0]
+  foreach group [$region getGroups] {
+    foreach cell [$group getInsts] {
+      set box [$cell getBBox]
+      if {[$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax] ||
+          [$box yMin] < [$fence yMin] || [$box yMax] > [$fence yMax]} {
+        incr outside
+      }
+    }
+  }
+}
+if {$outside} {
+  error "$outside channel cells lie outside their fences"
+}
+puts "Check: every channel controller and port buffer inside its fence"
 
 # Report the utilization over the free area: the core less the partitions,
 # the memories and the plain channels between the partitions

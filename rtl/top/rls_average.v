@@ -10,37 +10,37 @@ module rls_average (
   output [31:0] average
 );
 
-  reg  [3:0]  steps_left;
+  reg  [4:0]  steps_left;
   reg  [11:0] count_q;
   reg  [11:0] remainder;
   reg  [39:0] bits;
 
-  reg  [11:0] partial [0:4];
-  reg  [39:0] shifted [0:4];
+  reg  [11:0] partial [0:2];
+  reg  [39:0] shifted [0:2];
   reg  [12:0] widened;
   reg  [12:0] difference;
 
   integer step;
 
-  // Count groups of four quotient bits
+  // Count pairs of quotient bits
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      steps_left <= 4'd0;
+      steps_left <= 5'd0;
     end else if (start) begin
-      steps_left <= 4'd10;
-    end else if (steps_left != 4'd0) begin
-      steps_left <= steps_left - 4'd1;
+      steps_left <= 5'd20;
+    end else if (steps_left != 5'd0) begin
+      steps_left <= steps_left - 5'd1;
     end
   end
 
-  assign finishing = (steps_left == 4'd1);
+  assign finishing = (steps_left == 5'd1);
 
-  // Run four restoring steps a cycle. The dividend leaves the top of bits while the quotient
+  // Run two restoring steps a cycle. The dividend leaves the top of bits while the quotient
   // enters at the bottom.
   always @(*) begin
     partial[0] = remainder;
     shifted[0] = bits;
-    for (step = 0; step < 4; step = step + 1) begin
+    for (step = 0; step < 2; step = step + 1) begin
       widened = {partial[step], shifted[step][39]};
       difference = widened - {1'b0, count_q};
       if (difference[12]) begin
@@ -59,9 +59,9 @@ module rls_average (
       count_q <= count;
       remainder <= 12'd0;
       bits <= {sum, 16'd0};
-    end else if (steps_left != 4'd0) begin
-      remainder <= partial[4];
-      bits <= shifted[4];
+    end else if (steps_left != 5'd0) begin
+      remainder <= partial[2];
+      bits <= shifted[2];
     end
   end
 

@@ -45,19 +45,19 @@ module rls_divider (
   assign remainder_next = !minus_three[33] ? minus_three[30:0] : !minus_two[33] ? minus_two[30:0] : !minus_one[33] ? minus_one[30:0] : shifted[30:0];
 
   // The dividend is 1 << 44 and the divisor is at least 1 << 22, so the quotient is 1 << 22 at
-  // that divisor and below 1 << 22 otherwise. Load that first bit and its remainder, then find
-  // bits 21 to 0 in eleven steps.
+  // that divisor and below 1 << 22 otherwise. The steps find bits 21 to 0 from the remainder
+  // 1 << 22, and the smallest divisor is caught at the output to keep the compare off the load.
   always @(posedge clk) begin
     if (start) begin
       divisor_q <= divisor;
-      remainder <= (divisor == 31'h00400000) ? 31'd0 : 31'h00400000;
-      quotient_q <= {23'd0, (divisor == 31'h00400000)};
+      remainder <= 31'h00400000;
+      quotient_q <= 24'd0;
     end else if (steps_left != 4'd0) begin
       remainder <= remainder_next;
       quotient_q <= {quotient_q[21:0], digit};
     end
   end
 
-  assign quotient = quotient_q;
+  assign quotient = (divisor_q == 31'h00400000) ? 24'h400000 : quotient_q;
 
 endmodule

@@ -39,10 +39,10 @@ module rls_engine #(
   localparam [1:0] OP_COV = 2'd3;
 
   // Prologue steps of the error unit, counted from the first cycle of S_SUM
-  localparam [4:0] READ_STEP = GROUP_WIDE[4:0] + 5'd1;
-  localparam [4:0] LOAD_STEP = GROUP_WIDE[4:0] + 5'd2;
-  localparam [4:0] ERROR_FIRST = GROUP_WIDE[4:0] + 5'd3;
-  localparam [4:0] ERROR_LAST = GROUP_WIDE[4:0] + 5'd11;
+  localparam [4:0] READ_STEP = GROUP_WIDE[4:0] + 5'd2;
+  localparam [4:0] LOAD_STEP = GROUP_WIDE[4:0] + 5'd3;
+  localparam [4:0] ERROR_FIRST = GROUP_WIDE[4:0] + 5'd4;
+  localparam [4:0] ERROR_LAST = GROUP_WIDE[4:0] + 5'd12;
 
   localparam [31:0] P_DIAGONAL = 32'h04000000;
 
@@ -66,7 +66,7 @@ module rls_engine #(
   reg [31:0] average;
   reg [31:0] error;
 
-  // Product tags, one per multiplier stage and one for the accumulate stage
+  // Product tags, one per multiplier stage
   reg [4:1]  tag_valid;
   reg [1:0]  tag_type [1:4];
   reg [3:0]  tag_count [1:4];
@@ -101,9 +101,16 @@ module rls_engine #(
   wire [8:0]  next_x;
   wire [8:0]  current_x;
   reg  [31:0] px_limited [0:8];
+  reg  [8:0]  row_hit_next;
+  reg  [8:0]  row_hit;
+  reg  [9*NUM_MULT-1:0] col_hit_next;
+  reg  [9*NUM_MULT-1:0] col_hit;
   reg  [31:0] row_term [0:8];
   reg  [31:0] col_term [0:8];
   reg  [31:0] error_term;
+  reg  [31:0] selected_word;
+  reg  [8:0]  error_pick;
+  reg         error_used;
 
   assign next_x = {1'b1, next_regressor};
   assign current_x = {1'b1, current_regressor};
@@ -122,7 +129,7 @@ module rls_engine #(
   );
 
   // Take the next observation after the first search or after a drain
-  assign consume = ((state == S_FIRST) && next_found) || ((state == S_DRAIN) && (count == 4'd3));
+  assign consume = ((state == S_FIRST) && next_found) || ((state == S_DRAIN) && (count == 4'd4));
 
   // Find the last issue cycle of a diagonal and the highest row of this cycle, whose gain must
   // be written back before the cycle issues
@@ -195,7 +202,7 @@ module rls_engine #(
           end
         end
         S_DRAIN: begin
-          if (count == 4'd3) begin
+          if (count == 4'd4) begin
             state <= S_SUM;
             has_previous <= 1'b1;
           end else begin
@@ -211,7 +218,7 @@ module rls_engine #(
           end
         end
         S_COEF_DRAIN: begin
-          if (count == 4'd2) begin
+          if (count == 4'd3) begin
             state <= S_DONE;
           end else begin
             count <= count + 4'd1;
@@ -337,30 +344,29 @@ module rls_engine #(
       reg  [31:0] operand_b;
       reg         operand_valid;
       wire [31:0] lane_product;
+      reg  [31:0] base_next;
       reg  [31:0] base;
       reg  [31:0] result;
       reg  [31:0] updated;
 
+      // Row i = count * NUM_MULT + g and column i + d of this lane's product
       always @(*) begin : lane_operands
-        integer m;
-        integer n;
-        integer count_value;
-        integer diagonal_value;
-        count_value = {28'd0, issue_count};
-        diagonal_value = {28'd0, issue_diagonal};
+        integer row;
+        integer col;
+        row = {28'd0, issue_count} * NUM_MULT + g;
+        col = row + {28'd0, issue_diagonal};
+        operand_valid = issue_valid && (col <= 8);
         operand_a = 32'd0;
         operand_b = 32'd0;
-        operand_valid = 1'b0;
-        for (m = g; m < 9; m = m + NUM_MULT) begin
-          if (count_value == m / NUM_MULT) begin
-            operand_valid = issue_valid && (m + diagonal_value <= 8);
-            operand_a = (issue_type == OP_GAIN) ? px_word[m] : k_word[m];
-            for (n = m; n < 9; n = n + 1) begin
-              if (diagonal_value == n - m) begin
-                operand_b = (issue_type == OP_GAIN) ? {8'd0, reciprocal} : (issue_type == OP_COEF) ? error : px_word[n];
-              end
-            end
-          end
+        if (row <= 8) begin
+          operand_a = (issue_type == OP_GAIN) ? px_word[row] : k_word[row];
+        end
+        if (issue_type == OP_GAIN) begin
+          operand_b = {8'd0, reciprocal};
+        end else if (issue_type == OP_COEF) begin
+          operand_b = error;
+        end else if (col <= 8) begin
+          operand_b = px_word[col];
         end
       end
 
@@ -373,28 +379,40 @@ module rls_engine #(
         .product  (lane_product)
       );
 
-      // Read the word that this lane's product updates
-      always @(*) begin : lane_update
+      // Read the word that this lane's product updates, a stage ahead of the product. The word
+      // cannot change in between, since every word takes one update per observation. At most
+      // one word matches, so the words are ORed rather than chained through a priority mux.
+      always @(*) begin : lane_read
         integer m;
         integer n;
         integer count_value;
         integer diagonal_value;
         count_value = {28'd0, tag_count[3]};
         diagonal_value = {28'd0, tag_diagonal[3]};
-        base = 32'd0;
+        base_next = 32'd0;
         for (m = g; m < 9; m = m + NUM_MULT) begin
           if (count_value == m / NUM_MULT) begin
             if (tag_type[3] == OP_COEF) begin
-              base = w_word[m];
+              base_next = base_next | w_word[m];
             end
             for (n = m; n < 9; n = n + 1) begin
               if ((tag_type[3] == OP_COV) && (diagonal_value == n - m)) begin
-                base = p_word[m * 9 - (m * (m - 1)) / 2 + (n - m)];
+                base_next = base_next | p_word[m * 9 - (m * (m - 1)) / 2 + (n - m)];
               end
             end
           end
         end
-        if (tag_type[3] == OP_COEF) begin
+      end
+
+      always @(posedge clk) begin
+        if (tag_valid[3]) begin
+          base <= base_next;
+        end
+      end
+
+      // Add the coefficient product, subtract the P product
+      always @(*) begin
+        if (tag_type[4] == OP_COEF) begin
           result = base + lane_product;
         end else begin
           result = base - lane_product;
@@ -403,7 +421,7 @@ module rls_engine #(
 
       // Keep updated P words for the accumulate stage
       always @(posedge clk) begin
-        if (tag_valid[3] && (tag_type[3] == OP_COV)) begin
+        if (tag_valid[4] && (tag_type[4] == OP_COV)) begin
           updated <= result;
         end
       end
@@ -448,8 +466,8 @@ module rls_engine #(
     integer lane;
     integer count_value;
     integer diagonal_value;
-    count_value = {28'd0, tag_count[3]};
-    diagonal_value = {28'd0, tag_diagonal[3]};
+    count_value = {28'd0, tag_count[4]};
+    diagonal_value = {28'd0, tag_diagonal[4]};
     if (start) begin
       for (m = 0; m < 9; m = m + 1) begin
         w_word[m] <= 32'd0;
@@ -457,18 +475,18 @@ module rls_engine #(
           p_word[m * 9 - (m * (m - 1)) / 2 + (n - m)] <= (m == n) ? P_DIAGONAL : 32'd0;
         end
       end
-    end else if (tag_valid[3]) begin
+    end else if (tag_valid[4]) begin
       for (m = 0; m < 9; m = m + 1) begin
         lane = m % NUM_MULT;
         if (count_value == m / NUM_MULT) begin
-          if (tag_type[3] == OP_GAIN) begin
+          if (tag_type[4] == OP_GAIN) begin
             k_word[m] <= product_bus[32 * lane +: 32];
           end
-          if (tag_type[3] == OP_COEF) begin
+          if (tag_type[4] == OP_COEF) begin
             w_word[m] <= result_bus[32 * lane +: 32];
           end
           for (n = m; n < 9; n = n + 1) begin
-            if ((tag_type[3] == OP_COV) && (diagonal_value == n - m)) begin
+            if ((tag_type[4] == OP_COV) && (diagonal_value == n - m)) begin
               p_word[m * 9 - (m * (m - 1)) / 2 + (n - m)] <= result_bus[32 * lane +: 32];
             end
           end
@@ -481,10 +499,10 @@ module rls_engine #(
   always @(posedge clk) begin : gain_marks
     integer m;
     integer count_value;
-    count_value = {28'd0, tag_count[3]};
+    count_value = {28'd0, tag_count[4]};
     if (state == S_DIVIDE) begin
       gain_ready <= 9'd0;
-    end else if (tag_valid[3] && (tag_type[3] == OP_GAIN)) begin
+    end else if (tag_valid[4] && (tag_type[4] == OP_GAIN)) begin
       for (m = 0; m < 9; m = m + 1) begin
         if (count_value == m / NUM_MULT) begin
           gain_ready[m] <= 1'b1;
@@ -493,30 +511,52 @@ module rls_engine #(
     end
   end
 
-  // Route updated P words to the sums of the next observation. Word P[i][j] adds to row sum i
-  // when x'[j] is set and, off the diagonal, to row sum j when x'[i] is set.
-  always @(*) begin : route_terms
+  // Find the row sums of the next observation that each updated P word adds to, one cycle ahead
+  // of the sums. Word P[i][j] adds to row sum i when x'[j] is set and, off the diagonal, to row
+  // sum j when x'[i] is set.
+  always @(*) begin : route_hits
     integer m;
     integer lane;
     integer count_value;
     integer diagonal_value;
     count_value = {28'd0, tag_count[4]};
     diagonal_value = {28'd0, tag_diagonal[4]};
-    for (m = 0; m < 9; m = m + 1) begin
-      row_term[m] = 32'd0;
-      col_term[m] = 32'd0;
-      if (tag_valid[4] && (tag_type[4] == OP_COV)) begin
+    row_hit_next = 9'd0;
+    col_hit_next = {9*NUM_MULT{1'b0}};
+    if (tag_valid[4] && (tag_type[4] == OP_COV)) begin
+      for (m = 0; m < 9; m = m + 1) begin
         if ((count_value == m / NUM_MULT) && (m + diagonal_value <= 8)) begin
-          if (next_x[m + diagonal_value]) begin
-            row_term[m] = updated_bus[32 * (m % NUM_MULT) +: 32];
-          end
+          row_hit_next[m] = next_x[m + diagonal_value];
         end
         for (lane = 0; lane < NUM_MULT; lane = lane + 1) begin
           if ((diagonal_value != 0) && (m - diagonal_value == count_value * NUM_MULT + lane)) begin
-            if (next_x[m - diagonal_value]) begin
-              col_term[m] = updated_bus[32 * lane +: 32];
-            end
+            col_hit_next[m * NUM_MULT + lane] = next_x[m - diagonal_value];
           end
+        end
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_hit <= 9'd0;
+      col_hit <= {9*NUM_MULT{1'b0}};
+    end else begin
+      row_hit <= row_hit_next;
+      col_hit <= col_hit_next;
+    end
+  end
+
+  // Select the terms of each row sum
+  always @(*) begin : route_terms
+    integer m;
+    integer lane;
+    for (m = 0; m < 9; m = m + 1) begin
+      row_term[m] = row_hit[m] ? updated_bus[32 * (m % NUM_MULT) +: 32] : 32'd0;
+      col_term[m] = 32'd0;
+      for (lane = 0; lane < NUM_MULT; lane = lane + 1) begin
+        if (col_hit[m * NUM_MULT + lane]) begin
+          col_term[m] = col_term[m] | updated_bus[32 * lane +: 32];
         end
       end
     end
@@ -530,7 +570,7 @@ module rls_engine #(
         px_sum[m] <= next_x[m] ? {4'd0, P_DIAGONAL} : 36'd0;
       end else if (state == S_SUM) begin
         px_sum[m] <= 36'd0;
-      end else if (tag_valid[4] && (tag_type[4] == OP_COV)) begin
+      end else if (row_hit[m] || (col_hit[m * NUM_MULT +: NUM_MULT] != {NUM_MULT{1'b0}})) begin
         px_sum[m] <= px_sum[m] + {{4{row_term[m][31]}}, row_term[m]} + {{4{col_term[m][31]}}, col_term[m]};
       end
     end
@@ -540,16 +580,30 @@ module rls_engine #(
   assign scratch_read = (prologue == READ_STEP);
   assign scratch_bin = current_bin;
 
-  always @(*) begin : error_select
+  // Decode the next error step a cycle ahead, together with its regressor bit
+  always @(posedge clk) begin : error_steps
     integer m;
-    integer step;
-    step = {27'd0, prologue} - {27'd0, ERROR_FIRST};
-    error_term = 32'd0;
     for (m = 0; m < 9; m = m + 1) begin
-      if ((step == m) && current_x[m]) begin
-        error_term = w_word[m];
+      error_pick[m] <= ({27'd0, prologue} + 1 == {27'd0, ERROR_FIRST} + m);
+    end
+    error_used <= 1'b0;
+    for (m = 0; m < 9; m = m + 1) begin
+      if ({27'd0, prologue} + 1 == {27'd0, ERROR_FIRST} + m) begin
+        error_used <= current_x[m];
       end
     end
+  end
+
+  // Share one coefficient read between the error unit and, once done, the table and the packet
+  always @(*) begin : coefficient_read
+    integer m;
+    selected_word = 32'd0;
+    for (m = 0; m < 9; m = m + 1) begin
+      if ((state == S_DONE) ? ({28'd0, coef_index} == m) : error_pick[m]) begin
+        selected_word = selected_word | w_word[m];
+      end
+    end
+    error_term = error_used ? selected_word : 32'd0;
   end
 
   always @(posedge clk) begin
@@ -566,8 +620,7 @@ module rls_engine #(
     end
   end
 
-  // Read a coefficient for the table and the packet
-  assign coef_word = (coef_index < 4'd9) ? w_word[coef_index] : 32'd0;
+  assign coef_word = selected_word;
   assign done = (state == S_DONE);
 
 endmodule

@@ -9,34 +9,33 @@ module rls_multiplier (
   output [31:0] product
 );
 
-  reg        valid_pp;
+  reg        valid_part;
   reg        valid_sum;
+  reg        valid_total;
   reg [31:0] a_q;
   reg [31:0] b_q;
-  reg [15:0] low_low;
-  reg [32:0] low_high;
-  reg [32:0] high_low;
-  reg [21:0] high_high;
+  reg [23:0] part [0:7];
+  reg [31:0] low_sum_q;
+  reg [29:0] high_sum_q;
   reg [31:0] product_q;
 
   wire [15:0] a_low;
   wire [15:0] a_high;
-  wire [15:0] b_low;
-  wire [15:0] b_high;
-  wire [31:0] low_low_full;
-  wire [32:0] low_high_full;
-  wire [32:0] high_low_full;
-  wire [21:0] high_high_full;
-  wire [37:0] upper_sum;
+  wire [23:0] part_next [0:7];
+  wire [53:0] low_sum;
+  wire [29:0] high_sum;
+  wire [31:0] total;
 
   // Stage valid flags
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_pp <= 1'b0;
+      valid_part <= 1'b0;
       valid_sum <= 1'b0;
+      valid_total <= 1'b0;
     end else begin
-      valid_pp <= in_valid;
-      valid_sum <= valid_pp;
+      valid_part <= in_valid;
+      valid_sum <= valid_part;
+      valid_total <= valid_sum;
     end
   end
 
@@ -48,36 +47,46 @@ module rls_multiplier (
     end
   end
 
-  // Split into 16-bit halves, the upper halves signed
+  // Multiply each half of a by each byte of b. The upper half of a and the upper byte of b are
+  // signed. Part 4h + j carries weight 16h + 8j.
   assign a_low = a_q[15:0];
   assign a_high = a_q[31:16];
-  assign b_low = b_q[15:0];
-  assign b_high = b_q[31:16];
+  assign part_next[0] = {8'd0, a_low} * {16'd0, b_q[7:0]};
+  assign part_next[1] = {8'd0, a_low} * {16'd0, b_q[15:8]};
+  assign part_next[2] = {8'd0, a_low} * {16'd0, b_q[23:16]};
+  assign part_next[3] = $signed({1'b0, a_low}) * $signed(b_q[31:24]);
+  assign part_next[4] = $signed(a_high) * $signed({1'b0, b_q[7:0]});
+  assign part_next[5] = $signed(a_high) * $signed({1'b0, b_q[15:8]});
+  assign part_next[6] = $signed(a_high) * $signed({1'b0, b_q[23:16]});
+  assign part_next[7] = $signed(a_high) * $signed(b_q[31:24]);
 
-  // Form partial products
-  assign low_low_full = a_low * b_low;
-  assign low_high_full = $signed({1'b0, a_low}) * $signed(b_high);
-  assign high_low_full = $signed(a_high) * $signed({1'b0, b_low});
-  assign high_high_full = $signed(a_high) * $signed(b_high);
-
-  // Bits 15:0 of low_low are product bits 15:0 and carry nothing upward, and only product bits up
-  // to 53 are used, so high_high is kept to 22 bits.
-  always @(posedge clk) begin
-    if (valid_pp) begin
-      low_low <= low_low_full[31:16];
-      low_high <= low_high_full;
-      high_low <= high_low_full;
-      high_high <= high_high_full;
+  always @(posedge clk) begin : keep_parts
+    integer k;
+    if (valid_part) begin
+      for (k = 0; k < 8; k = k + 1) begin
+        part[k] <= part_next[k];
+      end
     end
   end
 
-  // Sum product bits 53:16
-  assign upper_sum = {22'd0, low_low} + {{5{low_high[32]}}, low_high} + {{5{high_low[32]}}, high_low} + {high_high, 16'd0};
+  // Sum the parts of weight below 24 and, relative to bit 24, the others. Only product bits up to
+  // 53 are used, and low sum bits 21:0 cannot carry into them, so both sums are cut.
+  assign low_sum = {30'd0, part[0]} + {22'd0, part[1], 8'd0} + {14'd0, part[2], 16'd0} + {{14{part[4][23]}}, part[4], 16'd0};
+  assign high_sum = {{6{part[3][23]}}, part[3]} + {{6{part[5][23]}}, part[5]} + {part[6][21:0], 8'd0} + {part[7][13:0], 16'd0};
 
-  // Keep bits 53:22, the product shifted right by 22
   always @(posedge clk) begin
     if (valid_sum) begin
-      product_q <= upper_sum[37:6];
+      low_sum_q <= low_sum[53:22];
+      high_sum_q <= high_sum;
+    end
+  end
+
+  // Add the sums and keep bits 53:22, the product shifted right by 22
+  assign total = low_sum_q + {high_sum_q, 2'b00};
+
+  always @(posedge clk) begin
+    if (valid_total) begin
+      product_q <= total;
     end
   end
 
