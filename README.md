@@ -1,0 +1,97 @@
+# Manitoulin-PLA
+
+Manitoulin-PLA is the four-channel pattern-locked averager and pulse-response
+fitter of a sampling oscilloscope's acquisition ASIC, in IHP SG13G2. Each
+channel takes four 12-bit samples per 100 MHz clock, sorts them into 1016 bins
+(127 PRBS7 positions times eight phases) and accumulates them in four two-port
+1024x32 SRAMs. The top holds a recursive least-squares solver that fits a
+nine-term pulse response per channel and phase, a predictor, the APB registers,
+the result stream and the four channel clock and reset controllers. The
+channel is one hardened partition, `mpla_chan`, placed four times in the top,
+`mpla_top`.
+
+![Channel partition, placed](runs/images/r01_mpla_chan_place.png)
+
+**Status: not signed off.** The RTL, the reference model and the self-checking
+testbench are complete at full size. The partition has been taken through
+clock tree and routing to a GDS. The top has been synthesized and floorplanned
+and is in placement. No level has a `SIGNOFF PASS` yet; what is open is listed
+below and in `signoff/pending`.
+
+## Targets and measured results
+
+Figures come from commit `f58ff4c` unless a row names another run. "Bench"
+rows are from `signoff run signoff/mpla_top.toml --only design,bench`.
+
+| Target (requirements) | Limit | Measured | Run |
+|---|---|---|---|
+| Samples accepted per clock per running channel | 4.0 | 4.0 | bench `workload` |
+| Prediction values per core clock | 1.0 | 1.0 | bench `workload` |
+| Stop latency, APB write to last beat (partition pins: 5) | 10 edges | 3 | bench `stop_restart` |
+| Restart latency, APB write to first beat (partition pins: 7) | 12 edges | 5 | bench `stop_restart` |
+| Fit time, 127 observations, `NUM_MULT` = 2 | (figure) | 6,136 core_clk cycles | bench `workload` |
+| Partition cells (estimate 15,000) | (estimate) | 8,855 at first synthesis | runs/r01 |
+| Top cells (estimate 15,000) | (estimate) | 49,927 at first synthesis, `NUM_MULT` = 2 | runs/r02 |
+| Utilization, partition | 56% | 56.0% floorplan, 59.1% placed | runs/r01 |
+| Partition setup slack, slow corner, routed | >= 0 | +1.45 ns (estimate: no signoff extraction yet) | flow report `6_slow_setup` |
+| Partition hold slack, fast corner, routed | >= 0 | +0.15 ns (flow report) | flow report `6_fast_hold` |
+| Partition routing DRC (router) | 0 | 0 | flow report `5_route_drc` |
+| Partition clock skew, ch_clk | 0.5 ns | 0.55 ns after the clock tree | flow report `4_cts_latency` |
+| Mutants, partition | 85% all, 70% control | 90%, 75% | `--only mutants` on mpla_chan |
+| Mutants, top | 85% all, 70% control | 83% (25 of 30), 95% | `--only mutants` on mpla_top |
+| Line and branch coverage | 90% | 98.2% lines, 96.7% branches (8 runs, before the last four runs were added) | bench coverage run |
+| Four-state reset check (Icarus) | no unknown control | 0 unknown of 38 | `make xcheck` |
+| Top timing, routing, IR drop, DRC, LVS | see requirements | not run yet | |
+
+Fit figures rest on the SRAMs' kit views; SRAM timing is the kit's Liberty at
+each corner.
+
+## What is open
+
+- Top level: placement, clock tree, routing and GDS are not finished. The
+  east-region SRAM check at global route (review finding R9) has not been
+  recorded yet.
+- Full `signoff run` at either level has not been recorded.
+- Flat timing across the hierarchy, the scan shift simulation and the skew and
+  insertion script at the top are not written yet.
+- Mutants of the top: 25 of 30, one under the bar; the five survivors are
+  explained in `signoff/pending`.
+- The top is 3.3 times the specification's 15,000-cell estimate at
+  `NUM_MULT` = 2. Two 32x32 multipliers take about 14,000 cells and P held in
+  registers about 9,000. `NUM_MULT` = 1 is the setting nearest the estimate and
+  is the next change.
+- The locked `cells` figure of both levels is 30,000, twice the
+  specification's estimate of 15,000 cells for each level.
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| `rtl/lib`, `rtl/chan`, `rtl/top` | Verilog: wrappers, the partition, the top |
+| `tb/` | self-checking top-level testbench (Verilator) |
+| `model/` | Python reference model and the generator of `tests/cases` |
+| `tests/` | model tests, generated vectors, the four-state check |
+| `flow/` | synthesis settings, constraints and the Tcl stages of both levels |
+| `scripts/` | CI, floorplan, chain and clock-tree checks |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `doc/` | specification, interface, reset and clock-stop scheme, design review |
+| `runs/` | run table, run records and layout pictures |
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off), Yosys with
+`read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator 5,
+Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
+`$PDK_ROOT/ihp-sg13g2`.
+
+## Use
+
+The test command is:
+
+    make ci
+
+It runs the model tests, `signoff run --only lock,design,bench,mutants` on
+both levels, the partition flow through placement with the floorplan check,
+the top's synthesis, `signoff run --early` on both levels and the four-state
+check. Other targets: `make chan-place`, `make chan-final` (partition to GDS),
+`make top-synth`, `make top-place`, `make xcheck`.
