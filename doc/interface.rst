@@ -342,7 +342,7 @@ by the last write, and the fit packet is sent. The valid flag is cleared when
 a fit of (c, p) starts and by ``core_rst_n``.
 
 Fit time. ``FIT_CYCLES`` reports the time of the last fit. The solver has
-``NUM_MULT`` (1 to 4, built with 2) pipelined 32 x 32 multipliers, and each
+``NUM_MULT`` (1 to 4, built with 1) pipelined 32 x 32 multipliers, and each
 observation needs 63 multiplications, so the fit time per non-empty bin falls
 nearly in inverse proportion to ``NUM_MULT``.
 

@@ -1,7 +1,7 @@
 // Pulse-response solver
 
 module rls_solver #(
-  parameter NUM_MULT = 2
+  parameter NUM_MULT = 1
 ) (
   input         core_clk,
   input         core_rst_n,

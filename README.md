@@ -29,7 +29,7 @@ rows are from `signoff run signoff/mpla_top.toml --only design,bench`.
 | Prediction values per core clock | 1.0 | 1.0 | bench `workload` |
 | Stop latency, APB write to last beat (partition pins: 5) | 10 edges | 3 | bench `stop_restart` |
 | Restart latency, APB write to first beat (partition pins: 7) | 12 edges | 5 | bench `stop_restart` |
-| Fit time, 127 observations, `NUM_MULT` = 2 | (figure) | 6,136 core_clk cycles | bench `workload` |
+| Fit time, 127 observations, `NUM_MULT` = 1 (as built) | (figure) | 9,185 core_clk cycles (6,136 at `NUM_MULT` = 2, commit `f58ff4c`) | bench `workload` |
 | Partition cells (estimate 15,000) | (estimate) | 8,855 at first synthesis | runs/r01 |
 | Top cells (estimate 15,000) | (estimate) | 49,927 at first synthesis, `NUM_MULT` = 2 | runs/r02 |
 | Utilization, partition | 56% | 56.0% floorplan, 59.1% placed | runs/r01 |
@@ -56,10 +56,12 @@ each corner.
   insertion script at the top are not written yet.
 - Mutants of the top: 25 of 30, one under the bar; the five survivors are
   explained in `signoff/pending`.
-- The top is 3.3 times the specification's 15,000-cell estimate at
+- The top was 3.3 times the specification's 15,000-cell estimate at
   `NUM_MULT` = 2. Two 32x32 multipliers take about 14,000 cells and P held in
-  registers about 9,000. `NUM_MULT` = 1 is the setting nearest the estimate and
-  is the next change.
+  registers about 9,000. `NUM_MULT` is now 1, the setting nearest the
+  estimate (about 43,000 cells expected; not yet resynthesized in a recorded
+  run). The fit then takes 1.5 times as long, because the intake's divisions
+  and the reciprocal do not scale with the multipliers.
 - The locked `cells` figure of both levels is 30,000, twice the
   specification's estimate of 15,000 cells for each level.
 
