@@ -43,7 +43,7 @@ done
 
 step model_tests python3 -m unittest discover -s tests -v
 step signoff_chan signoff_step "$out/signoff_chan.txt" signoff/mpla_chan.toml --only lock,design,bench,mutants --out build/signoff/ci_mpla_chan
-step signoff_top signoff_step "$out/signoff_top.txt" signoff/mpla_top.toml --only lock,design,bench,mutants --out build/signoff/ci_mpla_top
+step signoff_top signoff_step "$out/signoff_top.txt" signoff/mpla_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_mpla_top
 step chan_place make chan-ci NUM_CORES="$threads"
 step early_chan signoff_step "$out/early_chan.txt" signoff/mpla_chan.toml --early build/mpla_chan/3_place.odb
 step top_synth make top-synth NUM_CORES="$threads"

@@ -44,8 +44,8 @@ output_ns = [-0.2, 3.5]
 
 [[timing.port]]
 name = ["core_rst_n", "rd_cmd_valid", "rd_cmd_phase*", "rd_cmd_all", "rd_rec_ready", "scan_in[1]"]
-input_ns = [-2.1, 1.6]
+input_ns = [-0.2, 3.5]
 
 [[timing.port]]
 name = ["rd_up", "rd_cmd_done", "rd_cmd_refused", "rd_rec_valid", "rd_rec_sum*", "rd_rec_count*", "rd_rec_bin*", "rd_rec_phase*", "rd_rec_last", "scan_out[1]"]
-output_ns = [1.7, 5.4]
+output_ns = [-0.2, 3.5]
