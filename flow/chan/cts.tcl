@@ -15,8 +15,9 @@ file mkdir $build/reports
 repair_clock_inverters
 
 # Take the banks' clock pins away from the tree builder. As macro sinks they
-# were balanced by chains of delay buffers and clocked 0.3 ns after the
-# registers, where the banks' large hold times then failed.
+# were balanced by chains of delay buffers, shared one driver across three
+# lanes and were clocked up to 0.3 ns after the registers, where the banks'
+# large hold times then failed.
 set block [ord::get_db_block]
 set bank_pins {}
 foreach bank [find_macros $macros] {
@@ -41,39 +42,44 @@ clock_tree_synthesis -sink_clustering_enable \
   -repair_clock_nets
 estimate_parasitics -placement
 
-# Give each bank a buffer of its own, hung on the tree net beside its pins
-# whose arrival puts the bank a little ahead of the registers' mean. An early
-# bank clock also lengthens the read path, which is the longest.
+# Give each bank a buffer of its own on the nearest ungated tree net, or on
+# one above it that passes nearby, whichever clocks the bank nearest the
+# registers' mean
 set latencies [lmap pin [all_registers -clock $bank_clock -rise_clock $bank_clock -edge_triggered -clock_pins] {
   get_property $pin arrival_max_rise
 }]
-set target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $bank_clock_lead}]
+set target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $bank_clock_buffer]
 set reach [expr {round($bank_clock_reach * $dbu)}]
 
-# Return whether a net reaches the clock port through buffers alone, so that
-# no clock gate stands between them
-proc ungated {net port} {
-  while {1} {
-    if {[$net getBTerms] ne "" && [[lindex [$net getBTerms] 0] getName] eq $port} {
-      return 1
+# Return the net's driving instance, if a buffer drives it
+proc driving_buffer {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+      return [$term getInst]
     }
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-      }
-    }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
   }
+  return ""
 }
 
-set buffer_master [[ord::get_db] findMaster $bank_clock_buffer]
+# Return the distance from a point to the nearest pin of a net
+proc net_distance {net x y} {
+  return [tcl::mathfunc::min {*}[lmap term [$net getITerms] {
+    lassign [[$term getInst] getLocation] term_x term_y
+    expr {abs($term_x - $x) + abs($term_y - $y)}
+  }]]
+}
+
+# Return whether a net reaches the clock port through buffers alone
+proc ungated {net port} {
+  while {[set driver [driving_buffer $net]] ne ""} {
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq $port}]
+}
+
 set lane 0
-set bank_sources {}
 foreach bank [find_macros $macros] {
   set pins [lmap entry $bank_pins { if {[lindex $entry 0] ne $bank} continue; lindex $entry 1 }]
   set x 0
@@ -82,32 +88,16 @@ foreach bank [find_macros $macros] {
   }
   set y [[$bank getBBox] yMin]
 
-  # Pick the tree net with room for one more load and the nearest arrival
-  set best ""
-  set best_error 1e9
+  # Find the nearest ungated tree net with room for one more load
+  set nearest ""
+  set nearest_distance 1e12
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set loads 0
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver $term
-      } else {
-        incr loads
-      }
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 8 || [driving_buffer $net] eq ""} continue
+    set distance [net_distance $net $x $y]
+    if {$distance < $nearest_distance && [ungated $net $bank_clock]} {
+      set nearest $net
+      set nearest_distance $distance
     }
-    if {$driver eq "" || $loads >= 8 || ![ungated $net $bank_clock]} continue
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
-    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    set error [expr {abs([get_property $pin arrival_max_rise] + $bank_clock_stage - $target)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-  }
-  if {$best eq ""} {
-    error "no tree net within $bank_clock_reach um of [$bank getName]'s clock pins"
   }
 
   # Place the buffer below the bank's halo and join the bank's pins to it
@@ -118,22 +108,39 @@ foreach bank [find_macros $macros] {
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
-  [$buffer findITerm A] connect $best
   [$buffer findITerm X] connect $output
   foreach iterm $pins {
     $iterm connect $output
   }
-  puts [format "Bank %s: clocked by %s from %s" [$bank getName] $name [$best getName]]
-  lappend bank_sources [get_pins [$buffer getName]/A]
+  set input [$buffer findITerm A]
+  $input connect $nearest
+
+  # Try the nets up the tree from there, and keep the one that clocks the
+  # bank nearest the target
+  set arrival_pin [get_pins [$bank getName]/[lindex $bank_clock_pins 0]]
+  set best $nearest
+  set best_error 1e9
+  set net $nearest
+  while {$net ne "NULL" && [driving_buffer $net] ne "" && [llength [$net getITerms]] <= 8 &&
+         [net_distance $net $x $y] <= $reach} {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([get_property $arrival_pin arrival_max_rise] - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+    set net [[[driving_buffer $net] findITerm A] getNet]
+  }
+  $input disconnect
+  $input connect $best
+  estimate_parasitics -placement
+  set arrival [get_property $arrival_pin arrival_max_rise]
+  puts [format "Bank %s: %s on %s, arrival %.3f ns, target %.3f ns" [$bank getName] $name \
+    [[$input getNet] getName] $arrival $target]
 }
 global_connect
-estimate_parasitics -placement
-foreach bank [find_macros $macros] source $bank_sources {
-  foreach pin $bank_clock_pins {
-    puts [format "Bank %s %s: arrival %.3f ns from %.3f ns at the tree, target %.3f ns" [$bank getName] $pin \
-      [get_property [get_pins [$bank getName]/$pin] arrival_max_rise] [get_property $source arrival_max_rise] $target]
-  }
-}
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 report_clock_latency -scenes slow > $build/reports/4_cts_latency.rpt

@@ -31,14 +31,12 @@ set cts_macro_cluster_diameter 300
 set cts_buffer_distance 300
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# Bank clocks, hung on the built tree 0.15 ns ahead of the registers' mean
-# at the slow corner. A stage counts the buffer and its wire.
+# Bank clocks, hung on the built tree where they arrive nearest the
+# registers' mean at the slow corner
 set bank_clock ch_clk
 set bank_clock_pins {A_CLK B_CLK}
 set bank_clock_buffer sg13g2_buf_8
-set bank_clock_lead 0.15
-set bank_clock_stage 0.15
-set bank_clock_reach 150.0
+set bank_clock_reach 250.0
 
 # Timing repair
 set setup_margin 0.05

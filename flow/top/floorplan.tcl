@@ -99,11 +99,27 @@ set channel [expr {$partition_pitch - $partition_height}]
 set core_height [expr {ceil((3 * $partition_pitch + $partition_height) / $row_height) * $row_height}]
 set strip_width [expr {$partition_x - $core_margin_x}]
 
-# Size the east region for the utilization over the free area, that is the
-# core less the partitions, the memories and the plain channels
+# Count the tie cells still to come: every register without a reset has
+# its reset pin tied high, and each such pin gets a tie cell of its own
+set tie_loads 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    incr tie_loads [expr {[llength [$net getITerms]] - 1}]
+  }
+}
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set tie_area [expr {$tie_loads * double([$tie_master getWidth]) * [$tie_master getHeight] / $dbu / $dbu}]
+set cell_area [expr {$cell_area + $tie_area}]
+
+# Size the east region for the utilization over its own free area. The
+# strip only ever holds the controllers and port buffers, so the east logic
+# meets the target where it stands, and the strip's spare area lowers the
+# figure over the whole free area (the core less the partitions, the
+# memories and the plain channels).
 set channel_area [expr {3 * $channel * $partition_width}]
-set free_needed [expr {$cell_area / $utilization}]
-set east_width [expr {($free_needed - $strip_width * $core_height + $sram_area) / $core_height}]
+set east_area [expr {$cell_area - [tcl::mathop::+ {*}$control_area]}]
+set east_width [expr {($east_area / $utilization + $sram_area) / $core_height}]
 set east_width [expr {ceil($east_width / $site_width) * $site_width}]
 
 # Turn the memories when the region is narrower than a memory lies, so that
@@ -141,7 +157,8 @@ set free_area [expr {$core_width * $core_height - 4 * $partition_width * $partit
 puts [format "Die: %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 puts [format "Strip %.2f um, partitions at x %.2f, channels %.2f um, east region %.2f um" \
   $strip_width $partition_x $channel $east_width]
-puts [format "Utilization %.2f%% of %.0f um2 free area" [expr {100.0 * $cell_area / $free_area}] $free_area]
+puts [format "Utilization %.2f%% of %.0f um2 free area, with %.0f um2 of %d tie cells to come" \
+  [expr {100.0 * $cell_area / $free_area}] $free_area $tie_area $tie_loads]
 
 # Place the partitions, u_chan0 at the south
 set core [$block getCoreArea]

@@ -9,7 +9,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # Place the cells once, then the pins by the logic they face
-set density 0.80
+set density 0.70
 global_placement -skip_io -density $density
 
 # Put each channel's pins on the west edge beside its partition

@@ -10,12 +10,14 @@ TOP_ORFS_REPORTS := $(TOP_ORFS_WORK)/reports/ihp-sg13g2/mpla_top/base
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_ORFS_WORK) NUM_CORES=$(NUM_CORES)
 
-# Partition views, provisional until the partition flow writes its own
+# Partition views: the partition flow's own once it has written them, else
+# provisional ones made here from its floorplan and placement
+CHAN_VIEWS := build/mpla_chan/views
 TOP_VIEWS := $(TOP_BUILD)/views
-CHAN_LEF ?= $(TOP_VIEWS)/mpla_chan.lef
-CHAN_SLOW_LIB ?= $(TOP_VIEWS)/mpla_chan_slow.lib
-CHAN_FAST_LIB ?= $(TOP_VIEWS)/mpla_chan_fast.lib
-CHAN_TYP_LIB ?= $(TOP_VIEWS)/mpla_chan_typ.lib
+CHAN_VIEW_DIR ?= $(if $(wildcard $(CHAN_VIEWS)/mpla_chan.lef),$(CHAN_VIEWS),$(TOP_VIEWS))
+CHAN_LEF ?= $(CHAN_VIEW_DIR)/mpla_chan.lef
+CHAN_SLOW_LIB ?= $(CHAN_VIEW_DIR)/mpla_chan_slow.lib
+CHAN_FAST_LIB ?= $(CHAN_VIEW_DIR)/mpla_chan_fast.lib
 CHAN_FLOORPLAN_DB ?= build/mpla_chan/2_pdn.odb
 CHAN_PLACED_DB ?= build/mpla_chan/3_place.odb
 CHAN_SDC ?= flow/chan/mpla_chan_func.sdc
@@ -29,7 +31,7 @@ TOP_SCRIPTS = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/views.tcl $(TOP_SDC) $(TOP_CO
 .PHONY: top-synth top-place top-views top-force
 top-synth: $(TOP_BUILD)/1_synth.v
 top-place: $(TOP_BUILD)/5_global_route.odb
-top-views: $(CHAN_LEF) $(CHAN_SLOW_LIB) $(CHAN_FAST_LIB) $(CHAN_TYP_LIB)
+top-views: $(TOP_VIEWS)/mpla_chan.lef $(foreach corner,slow fast typ,$(TOP_VIEWS)/mpla_chan_$(corner).lib)
 top-force:
 
 # Rerun a stage only when the content of an input changes
@@ -76,7 +78,7 @@ $(TOP_BUILD)/5_global_route.odb: $(TOP_BUILD)/stamp/5_global_route
 
 # Provisional partition views: an abstract of its floorplan, and a timing
 # model of its placed database, one corner a session
-$(CHAN_LEF): $(CHAN_FLOORPLAN_DB) $(TOP_FLOW)/chan_views.tcl
+$(TOP_VIEWS)/mpla_chan.lef: $(CHAN_FLOORPLAN_DB) $(TOP_FLOW)/chan_views.tcl
 	@mkdir -p $(@D) $(TOP_BUILD)/logs
 	PROJECT_ROOT=$(CURDIR) CHAN_VIEW=lef CHAN_DB=$< CHAN_SDC=$(CHAN_SDC) CHAN_OUTPUT=$@ \
 	  openroad -no_init -log $(TOP_BUILD)/logs/views_lef.log -exit $(TOP_FLOW)/chan_views.tcl

@@ -38,7 +38,7 @@ rows are from `signoff run signoff/mpla_top.toml --only design,bench`.
 | Partition routing DRC (router) | 0 | 0 | flow report `5_route_drc` |
 | Partition clock skew, ch_clk | 0.5 ns | 0.55 ns after the clock tree | flow report `4_cts_latency` |
 | Mutants, partition | 85% all, 70% control | 90%, 75% | `--only mutants` on mpla_chan |
-| Mutants, top | 85% all, 70% control | passed (26 or more of 30), 95% control; 25 of 30 with two multipliers | `--only mutants` on mpla_top, CI dry run of commit after `NUM_MULT` = 1 |
+| Mutants, top | 85% all, 70% control | 86.7% (26 of 30), 95%; 25 of 30 with two multipliers | `--only mutants` on mpla_top, CI dry run of commit after `NUM_MULT` = 1 |
 | Line and branch coverage | 90% | 98.2% lines, 97.1% branches | `--only coverage` on mpla_top |
 | Four-state reset check (Icarus) | no unknown control | 0 unknown of 38 | `make xcheck` |
 | Top timing, routing, IR drop, DRC, LVS | see requirements | not run yet | |
