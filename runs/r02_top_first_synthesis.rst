@@ -30,3 +30,10 @@ P in registers, and nothing was added or removed to move the count.
 Not done in this run: timing of the synthesized netlist (the solver's own
 timing was checked separately on the mapped netlist, which led to deeper
 pipelining of the multipliers and the divider).
+
+Resynthesis with ``NUM_MULT`` = 1, after the solver's multipliers and divider
+were pipelined further, gave 37,975 cells and 708,220 um2 including the two
+SRAMs. The run also showed that the synthesis script lost the backslashes of
+parameterized module names when it read Yosys's listings as Tcl lists, which
+stopped the top's synthesis at the clock-gate test port. The listings are now
+split on lines.

@@ -12,6 +12,7 @@ Run      Level        Stage reached  WNS    TNS    Hold   Overflow DRC   Area   
 r01a     mpla_chan    placement      -0.02  -0.16  -1.96  -        -     178,054   r01_chan_first_placement
 r01b     mpla_chan    placement      +0.22  0.00   -0.55  -        -     187,776   r01_chan_first_placement
 r02      mpla_top     synthesis      -      -      -      -        -     825,083   r02_top_first_synthesis
+r02b     mpla_top     synthesis      -      -      -      -        -     708,220   r02_top_first_synthesis
 r03      mpla_chan    route          +1.45  0.00   +0.15  0        0     -         flow reports of commit f58ff4c
 ======== ============ ============== ====== ====== ====== ======== ===== ========= =============================
 

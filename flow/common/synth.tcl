@@ -24,13 +24,15 @@ clockgate -pos \$__MPLA_ICG E:C:GC -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # Open every inferred gate in test mode, so that scan shift reaches its
 # registers. The test port is carried down to each module that holds a gate.
-set gated [tee -q -s result.string select -list-mod t:\$__MPLA_ICG %m]
+# Split the listings on lines, since parameterized module names hold
+# backslashes that a Tcl list would take as escapes.
+set gated [split [string trim [tee -q -s result.string select -list-mod t:\$__MPLA_ICG %m]] "\n"]
 set needed [lsort -unique [concat $::env(DESIGN_NAME) $gated]]
 set parents $gated
 while {[llength $parents]} {
   set found {}
   foreach module $parents {
-    foreach user [tee -q -s result.string select -list-mod t:$module %m] {
+    foreach user [split [string trim [tee -q -s result.string select -list-mod t:$module %m]] "\n"] {
       if {$user ni $needed} {
         lappend needed $user
         lappend found $user
@@ -43,7 +45,7 @@ set test_port $::env(CLOCK_GATE_TEST_PORT)
 add -global_input $test_port 1 {*}[lmap module $needed { string cat "=$module" }]
 foreach module $gated {
   yosys cd $module
-  foreach gate [tee -q -s result.string select -list t:\$__MPLA_ICG] {
+  foreach gate [split [string trim [tee -q -s result.string select -list t:\$__MPLA_ICG]] "\n"] {
     connect -port [lindex [split $gate /] end] TE $test_port
   }
   yosys cd

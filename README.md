@@ -31,7 +31,7 @@ rows are from `signoff run signoff/mpla_top.toml --only design,bench`.
 | Restart latency, APB write to first beat (partition pins: 7) | 12 edges | 5 | bench `stop_restart` |
 | Fit time, 127 observations, `NUM_MULT` = 1 (as built) | (figure) | 9,185 core_clk cycles (6,136 at `NUM_MULT` = 2, commit `f58ff4c`) | bench `workload` |
 | Partition cells (estimate 15,000) | (estimate) | 8,855 at first synthesis | runs/r01 |
-| Top cells (estimate 15,000) | (estimate) | 49,927 at first synthesis, `NUM_MULT` = 2 | runs/r02 |
+| Top cells (estimate 15,000) | (estimate) | 37,975 with `NUM_MULT` = 1 (49,927 at first synthesis with 2) | runs/r02 |
 | Utilization, partition | 56% | 56.0% floorplan, 59.1% placed | runs/r01 |
 | Partition setup slack, slow corner, routed | >= 0 | +1.45 ns (estimate: no signoff extraction yet) | flow report `6_slow_setup` |
 | Partition hold slack, fast corner, routed | >= 0 | +0.15 ns (flow report) | flow report `6_fast_hold` |
@@ -64,8 +64,8 @@ each corner.
 - The top was 3.3 times the specification's 15,000-cell estimate at
   `NUM_MULT` = 2. Two 32x32 multipliers take about 14,000 cells and P held in
   registers about 9,000. `NUM_MULT` is now 1, the setting nearest the
-  estimate (about 43,000 cells expected; not yet resynthesized in a recorded
-  run). The fit then takes 1.5 times as long, because the intake's divisions
+  estimate, and the top synthesizes to 37,975 cells (2.5 times the
+  estimate). The fit then takes 1.5 times as long, because the intake's divisions
   and the reciprocal do not scale with the multipliers.
 - The locked `cells` figure of both levels is 30,000, twice the
   specification's estimate of 15,000 cells for each level.
