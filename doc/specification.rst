@@ -144,8 +144,10 @@ pins facing south onto a logic strip that runs the full width. Each lane's
 accumulate logic sits under its own SRAM's pins, the input capture and
 timebase at the west end, and the readout FIFO and ``core_clk`` logic at the
 east end. The sample bus, ``ch_clk``, ``ch_rst_n``, ``run``, ``clear``,
-``idle`` and ``busy`` are on the west edge, and ``core_clk``, ``rd_*``,
-``cfg_*``, ``sts_*`` and scan on the east edge. Signals route on Metal1 to
+``idle``, ``busy``, ``sts_*`` and the ``ch_clk`` scan chain are on the west
+edge, because they connect to the channel controller in the top's west
+strip. ``core_clk``, ``rd_*``, ``cfg_*``, ``scan_en``, ``test_mode`` and the
+``core_clk`` scan chain are on the east edge. Signals route on Metal1 to
 Metal5. Metal5 straps over the SRAMs join their Metal4 supply pins, and
 TopMetal1 straps are the partition's supply pins.
 
@@ -164,5 +166,11 @@ area less the SRAM and partition outlines and the plain channels. It is 56%
 at both levels. The static IR drop limit of 3% per rail is shared, 1.5% to
 the partition and 1.5% to the top, because the two drops add.
 
-The sizes that follow from the synthesized areas are derived in the
-floorplan run records in runs/.
+Sizes follow from the synthesized areas. The partition's standard cells
+take 178,054 um2 at floorplan, so at 56% the logic strip needs
+178,054 / 0.56 = 318,000 um2. Across the four banks and their gaps the row is
+2,775.84 um wide, which makes the strip 109.8 um tall under the 385.37 um
+banks with their 10 um keep-out, and the die 2,785.44 um x 502.74 um. The top
+stacks four such partitions with three channels of at most 25 um, about
+2,090 um of height, and its east region takes the width that its own cell
+area needs at 56%.
