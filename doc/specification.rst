@@ -167,10 +167,10 @@ at both levels. The static IR drop limit of 3% per rail is shared, 1.5% to
 the partition and 1.5% to the top, because the two drops add.
 
 Sizes follow from the synthesized areas. The partition's standard cells
-take 178,054 um2 at floorplan, so at 56% the logic strip needs
-178,054 / 0.56 = 318,000 um2. Across the four banks and their gaps the row is
-2,775.84 um wide, which makes the strip 109.8 um tall under the 385.37 um
-banks with their 10 um keep-out, and the die 2,785.44 um x 502.74 um. The top
-stacks four such partitions with three channels of at most 25 um, about
-2,090 um of height, and its east region takes the width that its own cell
-area needs at 56%.
+take 178,054 um2 at floorplan, so at 56% the core less the four bank
+outlines (4 x 264,167 um2) must be 178,054 / 0.56 = 318,000 um2. With the
+row of banks 2,775.84 um wide, the core is 495.18 um tall, which leaves a
+strip of about 100 um under the banks' keep-out, and the die is
+2,785.44 um x 502.74 um. The top stacks four such partitions with three
+channels of at most 25 um, about 2,090 um of height, and its east region
+takes the width that its own cell area needs at 56%.
