@@ -20,8 +20,11 @@ below and in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures come from commit `f58ff4c` unless a row names another run. "Bench"
-rows are from `signoff run signoff/mpla_top.toml --only design,bench`.
+The bench, coverage, mutant and synthesis figures come from the CI run of
+commit `67586ae` (`make ci`, 8 passed, 0 failed, 15 minutes). The partition's
+physical figures come from the flow's own reports of commit `f58ff4c`, and
+the first-synthesis figures from the runs named in runs/. "Bench" rows are
+from `signoff run signoff/mpla_top.toml --only design,bench`.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
