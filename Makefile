@@ -185,6 +185,10 @@ chan-clean:
 
 # Top level
 -include flow/top/top.mk
+-include flow/top/route.mk
+
+# Project checks of what sign-off does not measure
+-include scripts/checks.mk
 
 # Continuous integration: model tests, bench and mutants, placement check, early sign-off
 .PHONY: ci test

@@ -1,0 +1,38 @@
+# Sign-off checks of the project's own
+
+OPENROAD ?= openroad
+NUM_CORES ?= 3
+CHECKS_CHAN ?= build/mpla_chan
+CHECKS_TOP ?= build/mpla_top
+
+.PHONY: check-scan check-scan-fault check-flat-timing check-layout
+
+# Shift a pattern through every chain of both levels' final netlists
+check-scan:
+	status=0; \
+	CHAN_NETLIST=$(CHECKS_CHAN)/6_final.v SCAN_THREADS=$(NUM_CORES) bash scripts/scan_shift.sh chan || status=1; \
+	CHAN_NETLIST=$(CHECKS_CHAN)/6_final.v TOP_NETLIST=$(CHECKS_TOP)/6_final.v SCAN_THREADS=$(NUM_CORES) \
+	  bash scripts/scan_shift.sh top || status=1; \
+	exit $$status
+
+# Expect one flipped bit of the partition's core_clk chain to fail the check
+# on exactly that bit
+check-scan-fault:
+	mkdir -p build/checks
+	CHAN_NETLIST=$(CHECKS_CHAN)/6_final.v SCAN_OUT=build/checks/scan_fault \
+	  bash scripts/scan_shift.sh chan +flip_chain=1 +flip_bit=40 | tee build/checks/scan_fault.log || true
+	grep -q '^FAIL scan: chain 1, 1 of [0-9]* bits differ' build/checks/scan_fault.log
+	grep -q '^SCAN FAIL$$' build/checks/scan_fault.log
+
+# Time the routed top and its four partitions flat, at the slow and fast corners
+check-flat-timing:
+	TOP_DB=$(CHECKS_TOP)/6_final.odb CHAN_NETLIST=$(CHECKS_CHAN)/6_final.v CHAN_VIEWS=$(CHECKS_CHAN)/views \
+	  FLAT_THREADS=$(NUM_CORES) bash scripts/flat_timing.sh slow fast
+
+# Hold both levels' final layouts to the utilization and channel targets
+check-layout:
+	status=0; \
+	for db in $(CHECKS_CHAN)/6_final.odb $(CHECKS_TOP)/6_final.odb; do \
+	  PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$$db $(OPENROAD) -no_init -no_splash -exit scripts/check_layout.tcl || status=1; \
+	done; \
+	exit $$status
