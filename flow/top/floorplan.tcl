@@ -122,10 +122,9 @@ set east_area [expr {$cell_area - [tcl::mathop::+ {*}$control_area]}]
 set east_width [expr {($east_area / $utilization + $sram_area) / $core_height}]
 set east_width [expr {ceil($east_width / $site_width) * $site_width}]
 
-# Turn the memories when the region is narrower than a memory lies, so that
-# their long side runs north to south with the pins facing west. Upright, the
-# southern one faces its pins south and the northern one north, away from
-# each other onto the logic.
+# Turn the memories so that their long side runs north to south with the
+# pins facing west. Upright, the southern one faces its pins south and the
+# northern one north, away from each other onto the logic.
 set sram_long 0.0
 set sram_short 0.0
 foreach sram $srams {

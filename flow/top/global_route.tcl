@@ -10,16 +10,42 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # Route globally and keep the congestion map
 set congestion $build/reports/5_congestion.rpt
 file delete $congestion
-global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion -verbose
+tee -variable log "global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion -verbose"
 estimate_parasitics -global_routing
 
-# Report setup, worst at the slow corner, with global-route parasitics
+# Repair setup with the routed parasitics, then legalize the new and resized
+# cells and route their nets again
+repair_timing -setup -setup_margin $route_setup_margin
+join_fences
+global_route -start_incremental
+detailed_placement
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# Keep the overflow line of the router's summary. The incremental route
+# prints none, and it writes the congestion report only where gcells
+# overflow, so that report is checked below.
+set totals [regexp -all -inline -line {^Total\s.*/\s*(\d+)\s*$} $log]
+if {![llength $totals]} {
+  error "global_route printed no overflow summary"
+}
+lassign [lrange $totals end-1 end] overflow_line overflow
+set out [open $build/reports/5_overflow.txt w]
+puts $out $overflow_line
+close $out
+
+# Report setup, worst at the slow corner, with global-route parasitics, and
+# hold at the fast one
+report_clock_slack $build/reports/5_global_route_clocks.txt
 set paths $build/reports/5_global_route_paths.txt
 file delete $paths
 foreach command {
   "report_worst_slack -max"
   "report_tns -max"
-  "report_checks -path_delay max -group_path_count 20 -format end"
+  "report_checks -path_delay max -corner slow -group_path_count 20 -format end"
+  "report_checks -path_delay max -corner slow -group_path_count 2 -fields {slew capacitance fanout}"
 } {
   tee -file $paths -append $command
 }
@@ -36,7 +62,9 @@ if {[file exists $congestion]} {
 }
 
 # Show that each memory's signal pins route: every net on them has a route
-# guide over the pin, and no congested gcell lies in front of the pin face
+# guide over the pin, and no congested gcell lies in front of the pin face.
+# The router may start a pin's route in the gcell next to the macro, so a
+# guide counts within one gcell (7.2 um) of the pin.
 set memories $build/reports/5_memories.txt
 set out [open $memories w]
 set failed 0
@@ -79,9 +107,11 @@ foreach sram [find_macros $macros] {
     incr pins
     lassign [$iterm getAvgXY] found x y
     set reached 0
+    set reach [expr {round(7.2 * $dbu)}]
     foreach guide [$net getGuides] {
       set area [$guide getBox]
-      if {$x >= [$area xMin] && $x <= [$area xMax] && $y >= [$area yMin] && $y <= [$area yMax]} {
+      if {$x >= [$area xMin] - $reach && $x <= [$area xMax] + $reach &&
+          $y >= [$area yMin] - $reach && $y <= [$area yMax] + $reach} {
         set reached 1
         break
       }
@@ -118,13 +148,18 @@ puts "Memory pin check: $memories"
 
 write_db $::env(TOP_OUTPUT_DB)
 
-# Picture the placed and routed top
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 4 $build/mpla_top_global_route.png
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -resolution 4 $build/mpla_top_congestion.png
+# Picture the top without its supply grid, with the cell density and then
+# with the congestion map. Single cells are too small to be drawn at this
+# scale.
+set hidden [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+save_image -resolution 4 {*}$hidden -display_option {{Heat Maps/Placement Density} true} \
+  $build/reports/mpla_top_global_route.png
+save_image -resolution 4 {*}$hidden -display_option {{Heat Maps/Routing Congestion} true} \
+  $build/reports/mpla_top_congestion.png
 
 if {$failed} {
   error "$failed memories have pins that do not route"
+}
+if {$overflow || [llength $hot]} {
+  error "global routing left an overflow of $overflow and [llength $hot] congested gcells after repair"
 }

@@ -113,9 +113,10 @@ set_max_delay 4.0 -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages
 
 # The timebase settings are written only while their channel is stopped, and
-# enter the partition without a synchronizer. Bound them like a crossing.
+# enter the partition without a synchronizer. Bound them below one channel
+# period, counting the partition's own part as its timing view gives it.
 set settings [get_pins {u_chan*/cfg_step* u_chan*/cfg_offset*}]
-set_max_delay 4.0 -ignore_clock_latency -to $settings
+set_max_delay 9.0 -ignore_clock_latency -to $settings
 set_false_path -hold -to $settings
 
 # The register bridge's request and answer, and the pattern words, are read

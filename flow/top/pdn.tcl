@@ -41,4 +41,25 @@ add_pdn_connect -grid memories_upright -layers [list Metal5 $strap_layer]
 
 pdngen
 
+# Draw each TopMetal1 strap over the full height. pdngen stops the top's
+# straps short of a partition, while the partition's own straps lie on the
+# same tracks, so this joins the two into one continuous set.
+set layer [[ord::get_db_tech] findLayer $strap_layer]
+set die [$block getDieArea]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set columns {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
+      dict set columns [$wire xMin] [$wire xMax]
+    }
+  }
+  set swire [lindex [$net getSWires] 0]
+  dict for {x1 x2} $columns {
+    odb::dbSBox_create $swire $layer $x1 [$die yMin] $x2 [$die yMax] STRIPE
+  }
+  puts "$name: [dict size $columns] straps over the full height"
+}
+
 write_db $::env(TOP_OUTPUT_DB)

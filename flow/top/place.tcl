@@ -8,9 +8,91 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
+# Hold each channel's controller and port buffers in the strip beside its
+# partition, where they meet its clock, reset and control pins, and keep all
+# other cells out of the strip. The placer does not settle with fences, so
+# the cells are fixed in the strip, and the fence is a blockage, until global
+# placement is done. A cell on a net of a partition pin stands against the
+# partition, level with the pin, and the controller's other cells are spread
+# at a third of full density about the middle of the strip. Packed into one
+# block, they drew every wire of the channel to it, and global routing
+# overflowed there.
+set halo [expr {round($partition_halo * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fences {}
+foreach inst [find_macros $partition] {
+  regexp $partition_pattern [$inst getName] -> n
+  set box [$inst getBBox]
+  set fence [list [$core xMin] [$box yMin] [expr {[$box xMin] - $halo}] [$box yMax]]
+  set members [lindex [channel_cells $inst $n] 1]
+  lassign $fence x1 y1 x2 y2
+
+  # Find the row of the partition pin that each cell meets
+  set pin_rows {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set shape [[$iterm getMTerm] getBBox]
+    if {$shape eq "NULL" || [$shape xMin] != 0} continue
+    lassign [$iterm getAvgXY] found x y
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {![dict exists $pin_rows $cell] && $cell in $members} {
+        dict set pin_rows $cell [expr {($y - [$core yMin]) / $row_height}]
+      }
+    }
+  }
+
+  # Fill each row from the partition side for pin cells and from the west
+  # for the rest
+  set low [expr {($y1 - [$core yMin] + $row_height - 1) / $row_height}]
+  set high [expr {($y2 - [$core yMin]) / $row_height - 1}]
+  set middle [expr {($low + $high) / 2}]
+  set left {}
+  set right {}
+  for {set row $low} {$row <= $high} {incr row} {
+    dict set left $row $x1
+    dict set right $row $x2
+  }
+  set ordered [concat [lmap cell $members { expr {[dict exists $pin_rows $cell] ? $cell : [continue]} }] \
+    [lmap cell $members { expr {[dict exists $pin_rows $cell] ? [continue] : $cell} }]]
+  foreach cell $ordered {
+    set width [[$cell getMaster] getWidth]
+    set against [dict exists $pin_rows $cell]
+    set target [expr {$against ? [dict get $pin_rows $cell] : $middle}]
+    set target [expr {min($high, max($low, $target))}]
+    set placed 0
+    for {set step 0} {!$placed && $step <= $high - $low} {incr step} {
+      foreach row [list [expr {$target + $step}] [expr {$target - $step}]] {
+        if {$row < $low || $row > $high} continue
+        set free_left [dict get $left $row]
+        set free_right [dict get $right $row]
+        if {$free_right - $free_left < $width} continue
+        if {$against} {
+          set x [expr {$free_right - $width}]
+          dict set right $row $x
+        } else {
+          set x $free_left
+          dict set left $row [expr {min($free_right, $x + 3 * $width)}]
+        }
+        $cell setLocation $x [expr {[$core yMin] + $row * $row_height}]
+        $cell setPlacementStatus FIRM
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      error "no room in the strip of channel $n for [$cell getName]"
+    }
+  }
+  puts [format "Channel %d: %d strip cells, %d of them level with their partition pin" \
+    $n [llength $members] [dict size $pin_rows]]
+  set blockage [odb::dbBlockage_create $block {*}$fence]
+  lappend fences [list $n $fence $members $blockage]
+}
+
 # Place the cells once, then the pins by the logic they face
-set density 0.70
-global_placement -skip_io -density $density
+global_placement -skip_io -density $placement_density
 
 # Put each channel's pins on the west edge beside its partition
 set placed {}
@@ -46,28 +128,38 @@ foreach bterm [$block getBTerms] {
 place_pins -hor_layers $pin_layers -ver_layers Metal2
 
 # Place for timing and routability at the real clocks
-global_placement -timing_driven -routability_driven -density $density
+global_placement -timing_driven -routability_driven -density $placement_density
 estimate_parasitics -placement
 write_db $build/4_gpl.odb
 
-# Fence each channel's controller and port buffers into the strip beside
-# its partition, where they meet its clock, reset and control pins. The
-# fences are made after global placement, since the placer does not settle
-# with them, and the legalizer then moves their cells in.
-set halo [expr {round($partition_halo * $dbu)}]
-foreach inst [find_macros $partition] {
-  regexp $partition_pattern [$inst getName] -> n
-  set box [$inst getBBox]
+# Turn the strip blockages into fences for legalization
+foreach entry $fences {
+  lassign $entry n fence members blockage
+  odb::dbBlockage_destroy $blockage
   set region [odb::dbRegion_create $block channel$n]
-  odb::dbBox_create $region [$core xMin] [$box yMin] [expr {[$box xMin] - $halo}] [$box yMax]
+  odb::dbBox_create $region {*}$fence
   set group [odb::dbGroup_create $region channel$n]
-  foreach cell [lindex [channel_cells $inst $n] 1] {
+  foreach cell $members {
+    $cell setPlacementStatus PLACED
     $group addInst $cell
   }
 }
 
-# Repair slew, capacitance and fanout, and tie the new cells to the supplies
+# Repair slew, capacitance and fanout
 repair_design
+join_fences
+report_clock_slack $build/reports/4_place_clocks_design.txt
+
+# Repair setup with a margin for global routing, and legalize
+repair_timing -setup -setup_margin $setup_margin
+join_fences
+detailed_placement
+estimate_parasitics -placement
+report_clock_slack $build/reports/4_place_clocks_first.txt
+
+# Repair again what legalization moved
+repair_timing -setup -setup_margin $setup_margin
+join_fences
 detailed_placement
 check_placement -verbose
 global_connect
@@ -118,7 +210,8 @@ puts $line
 puts $report $line
 close $report
 
-# Report setup, worst at the slow corner
+# Report setup, worst at the slow corner, and hold at the fast one
+report_clock_slack $build/reports/4_place_clocks.txt
 set paths $build/reports/4_place_paths.txt
 file delete $paths
 foreach command {
@@ -130,15 +223,42 @@ foreach command {
   tee -file $paths -append $command
 }
 
+write_db $::env(TOP_OUTPUT_DB)
+
 # Hold the placed design to its constraints and macros. The two resets have
 # no input delay, being bounded by set_max_delay alone, so that part of
 # check_setup is left out.
-if {![check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints \
-  -loops -generated_clocks]} {
+if {![check_setup -verbose -no_output_delay -multiple_clock -no_clock -loops -generated_clocks]} {
   error "check_setup found constraint gaps"
 }
+
+# Find the unconstrained endpoints. The top's scan chains are stitched by a
+# later stage, so until then the scan registers' open SCD and SCE pins are
+# the only ones allowed.
+set open_pins {}
+foreach inst [$block getInsts] {
+  foreach pin_name {SCD SCE} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      dict set open_pins [string map {\\ {}} [$inst getName]]/$pin_name 1
+    }
+  }
+}
+tee -quiet -variable setup_log {check_setup -verbose -unconstrained_endpoints}
+set open_scan 0
+set unconstrained {}
+foreach {-> name} [regexp -all -inline -line {^  (\S+)$} $setup_log] {
+  if {[dict exists $open_pins $name]} {
+    incr open_scan
+  } else {
+    lappend unconstrained $name
+  }
+}
+if {[llength $unconstrained]} {
+  error "[llength $unconstrained] unconstrained endpoints, as at [lindex $unconstrained 0]"
+}
+puts "Check: no unconstrained endpoint besides $open_scan open scan pins of unstitched chains"
 check_crossings {ch0_clk ch1_clk ch2_clk ch3_clk core_clk pclk}
 check_macros [concat $macros $partition]
 check_supplies {VDD VSS}
 
-write_db $::env(TOP_OUTPUT_DB)

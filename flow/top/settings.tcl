@@ -15,12 +15,14 @@ set strip_min 20.0
 set partition_halo 2.88
 set sram_halo 10.0
 set sram_gap 7.56
-set sram_turned R90
+set sram_turned R270
 set sram_upright {R0 MX}
 
-# Turn the memories only where the region is narrower than they lie, unless
-# a trial run asks for one orientation (turned or upright)
-set sram_orientation auto
+# Turn the memories so that their pins face west onto the solver. Upright
+# they fit the region, but their pins then face north and south, and global
+# routing overflowed at both pin faces. A trial run may still ask for auto
+# (turned only where the region is narrower than they lie) or upright.
+set sram_orientation turned
 if {[info exists ::env(TOP_SRAM_ORIENTATION)]} {
   set sram_orientation $::env(TOP_SRAM_ORIENTATION)
 }
@@ -32,6 +34,11 @@ set north_east_pins {res_* core_clk core_rst_n scan_* test_mode}
 set east_stretch 360.0
 set pin_layers {Metal3 Metal5}
 
+# Placement
+set placement_density 0.70
+set setup_margin 0.50
+
 # Routing
 set signal_layers Metal2-TopMetal1
+set route_setup_margin 0.0
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

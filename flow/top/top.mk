@@ -60,7 +60,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamp/1_synth
 
 # Floorplan, power grid, placement and global route, one OpenROAD session each
 top_stage = @mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports && \
-  PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
+  QT_QPA_PLATFORM=offscreen PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
   CHAN_LEF=$(CHAN_LEF) CHAN_SLOW_LIB=$(CHAN_SLOW_LIB) CHAN_FAST_LIB=$(CHAN_FAST_LIB) \
   $(if $(3),TOP_INPUT_DB=$(TOP_BUILD)/$(3).odb) TOP_OUTPUT_DB=$@.new \
   /usr/bin/time -f "elapsed %e s, peak %M kB" -o $(TOP_BUILD)/logs/$(2).time \

@@ -24,7 +24,8 @@ proc load_top_stage {odb} {
 
 # Return the cells of channel n that belong in the strip: its controller,
 # found through the clock gate that drives the partition's clock pin, and
-# the buffers of the channel's ports
+# every cell on a net of the partition's west-edge pins (port buffers and
+# tie cells)
 proc channel_cells {partition_inst n} {
   set block [ord::get_db_block]
   set driver [[[$partition_inst findITerm ch_clk] getNet] getFirstOutput]
@@ -38,12 +39,62 @@ proc channel_cells {partition_inst n} {
       lappend members $cell
     }
   }
-  foreach bterm [find_ports [lmap suffix $::west_pins { string cat ch${n}_ $suffix }]] {
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] getType] eq "CORE"} {
-        lappend members [$iterm getInst]
+  foreach iterm [$partition_inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[[$iterm getMTerm] getBBox] eq "NULL" || [[[$iterm getMTerm] getBBox] xMin] != 0} continue
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] getType] eq "CORE"} {
+        lappend members [$load getInst]
       }
     }
   }
-  return [list $prefix $members]
+  return [list $prefix [lsort -unique $members]]
+}
+
+# Let the repair buffers that landed in a fence join its group, since the
+# legalizer keeps every other cell out of the fence
+proc join_fences {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set fence [lindex [$region getBoundaries] 0]
+    set group [lindex [$region getGroups] 0]
+    foreach cell [$block getInsts] {
+      if {[$cell getGroup] ne "NULL" || [[$cell getMaster] isBlock]} continue
+      lassign [$cell getLocation] x y
+      if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+        $group addInst $cell
+      }
+    }
+  }
+}
+
+# Write each clock's worst and total negative setup slack at the slow corner,
+# and its worst hold slack at the fast corner, over all path groups that end
+# on the clock
+proc report_clock_slack {file} {
+  set out [open $file w]
+  set line [format "%-9s %9s %10s %8s %9s" clock "setup WNS" "setup TNS" failing "hold WNS"]
+  puts $line
+  puts $out $line
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    set setup {}
+    foreach end [find_timing_paths -path_delay max -corner slow -to [get_clocks $clock] \
+      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      lappend setup [$end slack]
+    }
+    set hold {}
+    foreach end [find_timing_paths -path_delay min -corner fast -to [get_clocks $clock] \
+      -group_path_count 1 -endpoint_path_count 1] {
+      lappend hold [$end slack]
+    }
+    set failing [lmap slack $setup { expr {$slack < 0 ? $slack : [continue]} }]
+    set wns [expr {[llength $setup] ? [tcl::mathfunc::min {*}$setup] : "nan"}]
+    set hold_wns [expr {[llength $hold] ? [tcl::mathfunc::min {*}$hold] : "nan"}]
+    set line [format "%-9s %9.3f %10.3f %8d %9.3f" $clock [expr {$wns * 1e9}] \
+      [expr {[tcl::mathop::+ 0.0 {*}$failing] * 1e9}] [llength $failing] [expr {$hold_wns * 1e9}]]
+    puts $line
+    puts $out $line
+  }
+  close $out
 }
