@@ -5,7 +5,8 @@ The plan was reviewed by reading it against the requirements, working
 concrete cases through it. Each row gives the failing case, its severity,
 the fix that the plan took and the test or run that covers it. Rows R1 to R10
 come from the first review of the plan. Rows S1 to S6 come from a second
-review, also made by reading, after the plan was fixed. The "covered by"
+review, also made by reading, after the plan was fixed. Row R11 records a
+change of the plan that a flow run called for. The "covered by"
 column names a bench run (``+test=NAME`` of the top-level testbench) or a flow
 run recorded in runs/. The status of each cover is kept in the README.
 
@@ -99,6 +100,18 @@ run recorded in runs/. The status of each cover is kept in the README.
      - The workload holds one channel for a fit while the other three
        accumulate.
      - ``workload``
+   * - R11
+     - The east region came out 541 to 600 um wide, wider than the upright
+       417 um SRAMs, so the rule of R9 left them upright. Their pins then
+       faced north and south, global routing overflowed by 10,427 with
+       9,009 congested gcells, 29 of them at the scratch SRAM's pin face,
+       and ``core_clk`` missed by 4.28 ns at global route.
+     - serious
+     - Both SRAMs are always turned (R270), with their pins facing west onto
+       the solver, whatever the region's width. Turned, the same placement
+       routed with no overflow.
+     - top global route (runs/, record r04), memory pin check of the global
+       route stage
    * - S1
      - A channel that went from run to hold and back to run resumed at its old
        base, although thousands of samples had passed, so every sample went

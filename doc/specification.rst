@@ -155,9 +155,11 @@ The top stacks the four partitions along its west edge, ``u_chan0`` at the
 south, with plain channels of at most 25 um between them that hold only wires
 and repeaters. A narrow strip along the west edge holds the port buffers and
 the four controllers, each beside its partition. The east region holds the
-rest of the top's logic with both SRAMs against the east edge, their pins
-facing west onto the solver, and the result stream, APB, ``core_clk`` and
-``pclk`` pins on the east edge beside them. The top routes up to TopMetal1,
+rest of the top's logic with both SRAMs against the east edge, turned
+(R270) so that their pins face west onto the solver, and the result stream,
+APB, ``core_clk`` and ``pclk`` pins on the east edge beside them. They are
+turned at any width of the region, since upright their pins face north and
+south and global routing overflowed there (design review row R11). The top routes up to TopMetal1,
 and its TopMetal1 straps run the full height on the partitions' strap pitch,
 so that the chip's TopMetal2 crosses one continuous set.
 

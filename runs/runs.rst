@@ -14,8 +14,13 @@ r01b     mpla_chan    placement      +0.22  0.00   -0.55  -        -     187,776
 r02      mpla_top     synthesis      -      -      -      -        -     825,083   r02_top_first_synthesis
 r02b     mpla_top     synthesis      -      -      -      -        -     708,220   r02_top_first_synthesis
 r03      mpla_chan    route          +1.45  0.00   +0.15  0        0     -         flow reports of commit f58ff4c
+r04a     mpla_top     global route   -4.28  -      -      10,427   -     -         r04_top_placement (upright)
+r04      mpla_top     global route   -0.18  -23.19 -0.38  0        -     711,092   r04_top_placement
 ======== ============ ============== ====== ====== ====== ======== ===== ========= =============================
 
-The r02 area includes the two top SRAMs (129,200 um2). The r03 figures are the
+The r02 area includes the two top SRAMs (129,200 um2). The r04 WNS is that of the
+worst clock (the sample bus on ``ch*_clk`` with ideal clocks), and its TNS is
+the sum over all clocks. ``core_clk`` alone is at -0.043 ns. The r04 hold is
+an estimate before the clock tree. The r03 figures are the
 flow's own reports after routing; sign-off's extraction has not been run on
 that database yet.

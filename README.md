@@ -14,8 +14,9 @@ channel is one hardened partition, `mpla_chan`, placed four times in the top,
 
 **Status: not signed off.** The RTL, the reference model and the self-checking
 testbench are complete at full size. The partition has been taken through
-clock tree and routing to a GDS. The top has been synthesized and floorplanned
-and is in placement. No level has a `SIGNOFF PASS` yet; what is open is listed
+clock tree and routing to a GDS. The top is placed and globally routed at the
+real clocks, with the coefficient and scratch SRAMs turned (design review row
+R11). No level has a `SIGNOFF PASS` yet; what is open is listed
 below and in `signoff/pending`.
 
 ## Targets and measured results
@@ -44,19 +45,31 @@ from `signoff run signoff/mpla_top.toml --only design,bench`.
 | Mutants, top | 85% all, 70% control | 86.7% (26 of 30), 95%; 25 of 30 with two multipliers | `--only mutants` on mpla_top, CI dry run of commit after `NUM_MULT` = 1 |
 | Line and branch coverage | 90% | 98.2% lines, 97.1% branches | `--only coverage` on mpla_top |
 | Four-state reset check (Icarus) | no unknown control | 0 unknown of 38 | `make xcheck` |
-| Top timing, routing, IR drop, DRC, LVS | see requirements | not run yet | |
+| Top setup at global route, slow corner, ideal clocks | within 5% of each period | `core_clk` -0.043 ns, `ch*_clk` -0.18 ns (sample bus, ideal clocks), `pclk` +0.47 ns | runs/r04, commit `221286e` |
+| Top global-route overflow, memory pins (R9, R11) | 0, every pin routes | 0; 188 of 188 and 186 of 186 pins, SRAMs turned R270 | runs/r04 |
+| Utilization, top | 56% | 53.2% placed | runs/r04 |
+| Top timing after the clock tree, routing, IR drop, DRC, LVS | see requirements | not run yet | |
 
 Fit figures rest on the SRAMs' kit views; SRAM timing is the kit's Liberty at
 each corner.
 
 ## What is open
 
-- Top level: placement, clock tree, routing and GDS are not finished. The
-  east-region SRAM check at global route (review finding R9) has not been
-  recorded yet.
+- Top level: the clock tree, scan stitching, routing and GDS are not
+  finished. Placement leaves 67 logic cells of `apb_regs` in the plain
+  channels between partitions, which should hold only wires and repeaters
+  (found by `make check-layout`), and utilization is 53.2% against 56%.
 - Full `signoff run` at either level has not been recorded.
-- Flat timing across the hierarchy, the scan shift simulation and the skew and
-  insertion script at the top are not written yet.
+- Flat timing (`scripts/flat_timing.sh`), the scan shift simulation
+  (`scripts/scan_shift.sh`) and the layout check (`scripts/check_layout.tcl`)
+  are written and were each seen to fail on a bad input. On the placed top
+  they fail, as they should: no chains are stitched, there is no clock tree
+  (channel reset removal -1.2 ns before the tree, review finding R8) and
+  the wires are estimated.
+- `scripts/check_frontends.sh` proves that Yosys's own reader and
+  `read_slang` elaborate the partition alike. For the whole top the proof is
+  undecided, because the two readers name the solver's array registers
+  differently.
 - Mutant survivors that the bench cannot reach from the ports, as traced by
   hand: the fit-cycle counter's last increment, the pattern FIFO read
   pointer's asynchronous reset (it is also cleared synchronously while its
