@@ -137,35 +137,43 @@ $(CHAN)/6_final.gds: $(CHAN)/6_final.odb
 	start=$$(date +%s); \
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	klayout -zz -rd design_name=mpla_chan -rd in_def=$(CHAN)/6_final.def \
-	  -rd in_files="$(CHAN_GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd in_files="$(CHAN_GDS_CELLS)" -rd seal_file="" -rd out_file=$(CHAN)/6_final_part.gds \
 	  -rd tech_file=$(CHAN)/6_final.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(CHAN)/logs/6_gds.log; \
 	echo "Elapsed $$(( $$(date +%s) - start )) s" | tee -a $(CHAN)/logs/6_gds.log
+	mv $(CHAN)/6_final_part.gds $@
 
 # Views for the top, one corner a session
 $(CHAN)/views/mpla_chan.lef: $(CHAN)/stamps/views
 	export CHAN_VIEW=lef; $(call run_stage,flow/chan/views.tcl,$(CHAN)/logs/7_views_lef.log)
 
-$(CHAN)/views/mpla_chan_%.lib: $(CHAN)/stamps/views
+$(CHAN)/views/mpla_chan_%.lib: $(CHAN)/stamps/views $(CHAN)/views/mpla_chan_func.sdc
 	export CHAN_VIEW=$*; $(call run_stage,flow/chan/views.tcl,$(CHAN)/logs/7_views_$*.log)
 
+# Give the views' constraints no driving cell, since write_timing_model
+# counts the clock port's driver into every arc
 $(CHAN)/views/mpla_chan_%.sdc: flow/chan/mpla_chan_%.sdc
 	@mkdir -p $(@D)
-	cp $< $@
+	grep -v '^set_driving_cell' $< > $@.tmp
+	mv $@.tmp $@
 
 # Hold the placed partition to its floorplan and scan targets
 CHECK_DB ?= $(CHAN)/3_place.odb
 chan-check: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# Hold the clock trees to the skew and insertion budgets at the slow and
-# fast corners, from the extracted views
+# Hold the clock trees to the skew and insertion budgets at each corner.
+# The final database is timed with the views' extracted parasitics, any
+# other stage from its placement.
 CLOCK_DB ?= $(CHAN)/6_final.odb
-chan-clock-check: $(CLOCK_DB)
-	for corner in slow fast; do \
-	  spef=$(CHAN)/views/mpla_chan_$$corner.spef; \
-	  CHECK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CHECK_SPEF=$$([ -f $$spef ] && echo $$spef) \
-	    $(OPENROAD) -no_init -no_splash -exit scripts/check_clock_tree.tcl || exit 1; \
+CLOCK_EXTRACTED := $(filter $(CHAN)/6_final.odb,$(abspath $(CLOCK_DB)))
+chan-clock-check: $(CLOCK_DB) $(if $(CLOCK_EXTRACTED),$(CHAN_VIEWS))
+	mkdir -p $(CHAN)/reports
+	for corner in slow typ fast; do \
+	  CHECK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner \
+	  CHECK_SPEF=$(if $(CLOCK_EXTRACTED),$(CHAN)/views/mpla_chan_$$corner.spef) \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_clock_tree.tcl \
+	    | tee $(CHAN)/reports/clock_tree_$$corner.rpt || exit 1; \
 	done
 
 # Place and check the partition as CI does
@@ -176,9 +184,10 @@ chan-image: $(CHAN)/3_place.odb
 	ODB=$< DEF=$(CHAN)/3_place.def $(OPENROAD) -no_init -no_splash -exit flow/common/write_def.tcl
 	$(PYTHON_EXE) flow/common/layout_image.py $(CHAN)/3_place.def $(CHAN)/mpla_chan_place.png
 
-# Draw the routed partition
+# Draw the routed partition beside its reports
 chan-final-image: $(CHAN)/6_final.odb
-	$(PYTHON_EXE) flow/common/layout_image.py $(CHAN)/6_final.def $(CHAN)/mpla_chan_final.png routed
+	mkdir -p $(CHAN)/reports
+	$(PYTHON_EXE) flow/common/layout_image.py $(CHAN)/6_final.def $(CHAN)/reports/mpla_chan_final.png routed
 
 chan-clean:
 	rm -rf $(CHAN)
@@ -189,6 +198,9 @@ chan-clean:
 
 # Project checks of what sign-off does not measure
 -include scripts/checks.mk
+
+# Hand-off views and sign-off
+include flow/handoff.mk
 
 # Continuous integration: model tests, bench and mutants, placement check, early sign-off
 .PHONY: ci test
