@@ -41,7 +41,11 @@ read_sdc $::env(SDC_FILE)
 
 # Take parasitics from a SPEF where there is one, else from the placement
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
+  tee -variable spef_log "read_spef $::env(CHECK_SPEF)"
+  set mismatches [regexp -all -line {^\[WARNING STA-\d+\]} $spef_log]
+  if {$mismatches} {
+    error "$mismatches warnings while reading $::env(CHECK_SPEF), which belongs to another database"
+  }
   puts "Parasitics from $::env(CHECK_SPEF)"
 } else {
   estimate_parasitics -placement
@@ -117,6 +121,11 @@ foreach clock $clocks {
   verdict [expr {$late <= $target_insertion}] \
     [format "%s insertion %.3f ns at %s is within %.1f ns" $clock $late $corner $target_insertion]
 }
+
+# Show the timer's own skew for comparison. It counts the clock gates'
+# clock pins as sinks, which sit up to 1 ns ahead of their registers.
+report_clock_skew -setup
+report_clock_skew -hold
 
 puts "$passed passed, $failed failed"
 if {$failed} {

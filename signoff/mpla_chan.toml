@@ -49,3 +49,39 @@ input_ns = [-0.2, 3.5]
 [[timing.port]]
 name = ["rd_up", "rd_cmd_done", "rd_cmd_refused", "rd_rec_valid", "rd_rec_sum*", "rd_rec_count*", "rd_rec_bin*", "rd_rec_phase*", "rd_rec_last", "scan_out[1]"]
 output_ns = [-0.2, 3.5]
+
+# Test logic that the RTL does not hold
+[[inserted]]
+hold = { test_mode = 0 }
+stage = "synthesis"
+reason = "synthesis gates the clock of each register group that shares an enable, and test_mode opens every gate"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan registers replace the registers at the floorplan, and the chains are stitched after global placement"
+
+# Readout crossing between ch_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.ch_link", "u_control.refused_toggle", "u_control.taken_toggle", "u_control.write_pointer", "u_control.write_count[4]", "u_reader.command_toggle", "u_reader.read_pointer", "u_reader.release_delay[3]"]
+reason = "link flags and the answer and command toggles pass two stages, the Gray pointers four, on the receiving clock; write_count[4] is the Gray pointer's top bit, merged by synthesis with the binary count's"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.fifo_words"]
+to = ["u_reader.rd_rec_sum", "u_reader.rd_rec_count", "u_reader.rd_rec_bin", "u_reader.rd_rec_phase", "u_reader.rd_rec_last"]
+reason = "a FIFO word is read only after the Gray write pointer that follows it has passed u_reader.u_write_pointer_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reader.command_phase", "u_reader.command_all"]
+to = ["u_control.issue_phase", "u_control.final_phase"]
+reason = "the command fields are held with the command toggle and taken only after the toggle has passed u_control.u_command_sync"
+
+# Timebase settings
+[[crossing]]
+scheme = "static"
+from = ["cfg_step", "cfg_offset"]
+reason = "the register block writes them only while the channel is stopped and held in reset, and the partition reads them only after reset is released"

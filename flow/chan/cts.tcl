@@ -39,12 +39,12 @@ clock_tree_synthesis -sink_clustering_enable \
   -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers \
   -apply_ndr none \
+  -dont_use_dummy_load \
   -repair_clock_nets
 estimate_parasitics -placement
 
-# Give each bank a buffer of its own on the nearest ungated tree net, or on
-# one above it that passes nearby, whichever clocks the bank nearest the
-# registers' mean
+# Give each bank a buffer of its own on the ungated tree net nearby that
+# clocks it nearest the registers' mean
 set latencies [lmap pin [all_registers -clock $bank_clock -rise_clock $bank_clock -edge_triggered -clock_pins] {
   get_property $pin arrival_max_rise
 }]
@@ -75,6 +75,9 @@ proc net_distance {net x y} {
 proc ungated {net port} {
   while {[set driver [driving_buffer $net]] ne ""} {
     set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
   }
   return [expr {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq $port}]
 }
@@ -87,18 +90,6 @@ foreach bank [find_macros $macros] {
     set x [expr {$x + ([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2 / [llength $pins]}]
   }
   set y [[$bank getBBox] yMin]
-
-  # Find the nearest ungated tree net with room for one more load
-  set nearest ""
-  set nearest_distance 1e12
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 8 || [driving_buffer $net] eq ""} continue
-    set distance [net_distance $net $x $y]
-    if {$distance < $nearest_distance && [ungated $net $bank_clock]} {
-      set nearest $net
-      set nearest_distance $distance
-    }
-  }
 
   # Place the buffer below the bank's halo and join the bank's pins to it
   set name clkbuf_bank_$lane
@@ -113,17 +104,15 @@ foreach bank [find_macros $macros] {
     $iterm connect $output
   }
   set input [$buffer findITerm A]
-  $input connect $nearest
 
-  # Try the nets up the tree from there, and keep the one that clocks the
-  # bank nearest the target
+  # Try every ungated tree net that passes nearby with room for one more
+  # load, and keep the one that clocks the bank nearest the target
   set arrival_pin [get_pins [$bank getName]/[lindex $bank_clock_pins 0]]
-  set best $nearest
+  set best ""
   set best_error 1e9
-  set net $nearest
-  while {$net ne "NULL" && [driving_buffer $net] ne "" && [llength [$net getITerms]] <= 8 &&
-         [net_distance $net $x $y] <= $reach} {
-    $input disconnect
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 8 || [driving_buffer $net] eq "" ||
+        [net_distance $net $x $y] > $reach || ![ungated $net $bank_clock]} continue
     $input connect $net
     estimate_parasitics -placement
     set error [expr {abs([get_property $arrival_pin arrival_max_rise] - $target)}]
@@ -131,19 +120,147 @@ foreach bank [find_macros $macros] {
       set best $net
       set best_error $error
     }
-    set net [[[driving_buffer $net] findITerm A] getNet]
+    $input disconnect
   }
-  $input disconnect
+  if {$best eq ""} {
+    error "no ungated tree net with room passes within $bank_clock_reach um of [$bank getName]'s clock pins"
+  }
   $input connect $best
   estimate_parasitics -placement
   set arrival [get_property $arrival_pin arrival_max_rise]
   puts [format "Bank %s: %s on %s, arrival %.3f ns, target %.3f ns" [$bank getName] $name \
     [[$input getNet] getName] $arrival $target]
 }
+
+# Split any tree net that the builder left over the fanout limit, by its
+# loads' order along the strip, behind buffers like its driver
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } else {
+      lappend loads [list [lindex [[$term getInst] getLocation] 0] $term]
+    }
+  }
+  if {[llength $loads] <= 8 || $driver eq ""} continue
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set loads [lmap entry [lsort -integer -index 0 $loads] { lindex $entry 1 }]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set pins [lmap term [lrange $loads $first [expr {$first + $size - 1}]] {
+      get_pins [[$term getInst] getName]/[[$term getMTerm] getName]
+    }]
+    insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $pins
+  }
+  puts "Tree net [$net getName]: [llength $loads] loads split into $groups groups"
+}
+
+# Split each leaf net whose farthest register lies beyond the limit into
+# groups along the strip, each behind a buffer like its driver at the
+# group's centre. Under some clock gates the builder left leaf nets up to
+# 880 um long, whose extracted edges took 0.18 ns at the typical corner.
+set sinks [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set sinks [sta::sta_to_db_pin $pin] $pin
+}
+set leaf_reach [expr {round($leaf_limit * $dbu)}]
+set group_span [expr {round($leaf_span * $dbu)}]
+set splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  set leaf 1
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } elseif {[dict exists $sinks $term]} {
+      lassign [[$term getInst] getLocation] x y
+      lappend loads [list $x $y $term]
+    } else {
+      set leaf 0
+    }
+  }
+  if {$driver eq "" || !$leaf || ![llength $loads]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set farthest [tcl::mathfunc::max {*}[lmap load $loads {
+    expr {abs([lindex $load 0] - $driver_x) + abs([lindex $load 1] - $driver_y)}
+  }]]
+  if {$farthest <= $leaf_reach} continue
+
+  # Group the registers by position along the strip
+  set groups {}
+  set group {}
+  foreach load [lsort -integer -index 0 $loads] {
+    if {[llength $group] && [lindex $load 0] - [lindex $group 0 0] > $group_span} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  lappend groups $group
+
+  # Drive each group from its own buffer at the group's centre. The buffer
+  # joins both nets before the loads move: in the other order the timer saw
+  # no delay through it until the database was read again.
+  foreach group $groups {
+    set center_x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / double([llength $group]))}]
+    set center_y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$splits]
+    $buffer setLocation $center_x $center_y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clknet_split_$splits]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach load $group {
+      set term [lindex $load 2]
+      $term disconnect
+      $term connect $output
+    }
+    incr splits
+  }
+  puts [format "Leaf net %s: farthest register %.0f um away, split into %d groups" [$net getName] \
+    [expr {double($farthest) / $dbu}] [llength $groups]]
+}
 global_connect
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 report_clock_latency -scenes slow > $build/reports/4_cts_latency.rpt
+
+# Drive each clock gate's enable from a buffer beside its logic. The tree
+# builder moves the gates toward their registers, up to 650 um from that
+# logic, and the extracted slew on those nets then broke the kit's limit,
+# which no margin of the repair caught from its estimate.
+set enable_master [[ord::get_db] findMaster $enable_buffer]
+set enables 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_lgcp_* [[$inst getMaster] getName]]} continue
+  set enable [$inst findITerm GATE]
+  set driver ""
+  foreach term [[$enable getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($gate_x - $driver_x) + abs($gate_y - $driver_y) <= round($enable_reach * $dbu)} continue
+  set buffer [odb::dbInst_create $block $enable_master enable_buffer_$enables]
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block enable_buffer_${enables}_net]
+  [$buffer findITerm A] connect [$enable getNet]
+  $enable disconnect
+  $enable connect $net
+  [$buffer findITerm X] connect $net
+  incr enables
+  puts "Clock gate [$inst getName]: enable buffered beside [$driver getName]"
+}
 
 # Time the ports from the built tree: the budgets now count from the
 # registers' mean arrival, so the constraints are read once more

@@ -81,6 +81,11 @@ set_input_delay 0.0 {*}$ch_clock $scan_enable
 set_max_delay 10.0 -from $scan_enable
 set_false_path -hold -from $scan_enable
 
+# The scan inputs reach a register only while scan_en is high, which the
+# shift mode times at its own period. Their setup here is not a real path:
+# chain 0 starts on a falling-edge register, half a cycle from its port.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # Readout crossing, channel to core. Synchronizer inputs, including the Gray
 # write pointer, are bounded below one core_clk period so that the bits of a
 # pointer reach the first stage within one sampling edge of each other.

@@ -17,6 +17,21 @@ file mkdir $build/reports
 set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal5 0.10
 
+# Repair slew and capacitance from the placement's estimate, with 40% in
+# hand. The global routes' estimate is too low on long nets: the longest
+# register output (lanes[3].u_lane/port_accumulate) read 0.11 pF from the
+# routes and 0.21 pF from the placement, and was extracted at 0.29 pF.
+estimate_parasitics -placement
+repair_design -slew_margin 40 -cap_margin 40
+
+# Repair test_mode's nets too, which its case analysis hides from the
+# repair. Unbuffered, the port ran 2.7 mm to the lanes and one inverter of
+# it drove 19 loads with 0.36 pF, above the kit's 0.3 pF.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 40 -cap_margin 40
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+
 # Route globally and report the overflow
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/5_congestion_first.rpt
@@ -25,9 +40,8 @@ puts "After global route:"
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair what the routed wires changed, then route again from scratch,
-# which takes under a minute here
-repair_design
+# Repair timing on the routed wires, then route again from scratch, which
+# takes under a minute here
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -45,20 +59,20 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_c
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
   -digits 3 > $build/reports/5_grt_hold.rpt
 
-# Protect long nets with diodes, which the repair places beside the gates
+# Repair antennas by jumpers and by diodes beside the gates. The diode is
+# barred from every other repair, so it is freed here.
 unset_dont_use $antenna_cell
 repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
 check_placement -verbose
 check_antennas -report_file $build/reports/5_grt_antennas.rpt
 
-# Fill the rows ahead of detailed routing, which then routes around the
-# fill cells' rails. Decap cells are left out, since they break M1.b.
+# Fill the rows before detailed routing, so that the router sees the fill.
+# Decap cells are left out, since they break M1.b.
 filler_placement $fill_cells
 global_connect
 write_db $build/5_global_route.odb
 
-# Route in detail. A round of antenna repair after it reroutes the nets
-# that the diodes moved.
+# Route in detail, then repair what antennas are left and route again
 set drc_report $build/reports/5_route_drc.rpt
 set route_args [list -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args

@@ -38,9 +38,19 @@ set bank_clock_pins {A_CLK B_CLK}
 set bank_clock_buffer sg13g2_buf_8
 set bank_clock_reach 250.0
 
-# Timing repair
+# Leaf nets that reach a register farther than the limit are split into
+# groups no wider than the span
+set leaf_limit 600.0
+set leaf_span 200.0
+
+# Clock gate enables longer than this are driven from a buffer
+set enable_reach 200.0
+set enable_buffer sg13g2_buf_4
+
+# Timing repair. Hold keeps 0.1 ns in hand: the extracted wires left the
+# banks' write data 0.04 ns short at the slow corner after a repair to 0.05.
 set setup_margin 0.05
-set hold_margin 0.05
+set hold_margin 0.10
 
 # Routing
 set signal_layers Metal2-Metal5

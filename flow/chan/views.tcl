@@ -25,7 +25,7 @@ if {$view eq "lef"} {
   set width [expr {double([$die dx]) / $dbu}]
   set height [expr {double([$die dy]) / $dbu}]
   set in [open $output.raw]
-  set out [open $output w]
+  set out [open $output.tmp w]
   set obstruction 0
   set open_layer 0
   while {[gets $in line] >= 0} {
@@ -47,6 +47,7 @@ if {$view eq "lef"} {
   close $in
   close $out
   file delete $output.raw
+  file rename -force $output.tmp $output
   puts "Abstract: $output"
   exit
 }
@@ -77,16 +78,19 @@ close $in
 if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_scale PF" text]} {
   error "no capacitance unit in $spef.raw"
 }
-set out [open $spef w]
+set out [open $spef.tmp w]
 puts -nonewline $out $text
 close $out
 file delete $spef.raw
+file rename -force $spef.tmp $spef
 read_spef $spef
 puts "Parasitics ($view): $spef"
 
-# Time the routed partition from its built tree
+# Time the routed partition from its built tree, with the views' constraints.
+# They leave out the board's driving cell, which the model would count into
+# every arc.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_sdc $views/${design}_func.sdc
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
@@ -98,8 +102,8 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $build/reports/6_${view}_electrical.rpt
 
-# Drop the board drive, which the model would count into every arc
-set_drive 0 [all_inputs]
+# Write the model under a temporary name, so that the top never reads half a file
 set output $views/${design}_$view.lib
-write_timing_model -library_name ${design}_$view -cell_name $design $output
+write_timing_model -library_name ${design}_$view -cell_name $design $output.tmp
+file rename -force $output.tmp $output
 puts "Timing model ($view): $output"
