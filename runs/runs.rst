@@ -16,11 +16,13 @@ r02b     mpla_top     synthesis      -      -      -      -        -     708,220
 r03      mpla_chan    route          +1.45  0.00   +0.15  0        0     -         flow reports of commit f58ff4c
 r04a     mpla_top     global route   -4.28  -      -      10,427   -     -         r04_top_placement (upright)
 r04      mpla_top     global route   -0.18  -23.19 -0.38  0        -     711,092   r04_top_placement
+r05      mpla_chan    sign-off       +1.37  0.00   +0.06  0        0     265,254   r05_chan_signoff
 ======== ============ ============== ====== ====== ====== ======== ===== ========= =============================
 
 The r02 area includes the two top SRAMs (129,200 um2). The r04 WNS is that of the
 worst clock (the sample bus on ``ch*_clk`` with ideal clocks), and its TNS is
 the sum over all clocks. ``core_clk`` alone is at -0.043 ns. The r04 hold is
-an estimate before the clock tree. The r03 figures are the
+an estimate before the clock tree. The r05 figures are sign-off's, from the run that
+ended ``SIGNOFF PASS``. The r03 figures are the
 flow's own reports after routing; sign-off's extraction has not been run on
 that database yet.
