@@ -13,11 +13,13 @@ channel is one hardened partition, `mpla_chan`, placed four times in the top,
 ![Channel partition, placed](runs/images/r01_mpla_chan_place.png)
 
 **Status: not signed off.** The RTL, the reference model and the self-checking
-testbench are complete at full size. The partition has been taken through
-clock tree and routing to a GDS. The top is placed and globally routed at the
+testbench are complete at full size. The partition, `mpla_chan`, is routed to
+GDS and signed off: `signoff run signoff/mpla_chan.toml` ends `SIGNOFF PASS`
+on commit `3a9d325` (runs/r05). The top is placed and globally routed at the
 real clocks, with the coefficient and scratch SRAMs turned (design review row
-R11). No level has a `SIGNOFF PASS` yet; what is open is listed
-below and in `signoff/pending`.
+R11), and is being taken through its clock tree and routing. The top has no
+`SIGNOFF PASS`, so the design as a whole is not signed off; what is open is
+listed below.
 
 ## Targets and measured results
 
@@ -36,11 +38,12 @@ from `signoff run signoff/mpla_top.toml --only design,bench`.
 | Fit time, 127 observations, `NUM_MULT` = 1 (as built) | (figure) | 9,185 core_clk cycles (6,136 at `NUM_MULT` = 2, commit `f58ff4c`) | bench `workload` |
 | Partition cells (estimate 15,000) | (estimate) | 8,855 at first synthesis | runs/r01 |
 | Top cells (estimate 15,000) | (estimate) | 37,975 with `NUM_MULT` = 1 (49,927 at first synthesis with 2) | runs/r02 |
-| Utilization, partition | 56% | 56.0% floorplan, 59.1% placed | runs/r01 |
-| Partition setup slack, slow corner, routed | >= 0 | +1.45 ns (estimate: no signoff extraction yet) | flow report `6_slow_setup` |
-| Partition hold slack, fast corner, routed | >= 0 | +0.15 ns (flow report) | flow report `6_fast_hold` |
-| Partition routing DRC (router) | 0 | 0 | flow report `5_route_drc` |
-| Partition clock skew, ch_clk | 0.5 ns | 0.55 ns after the clock tree | flow report `4_cts_latency` |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | runs/r05, commit `3a9d325` |
+| Utilization, partition | 56% | 56.0% floorplan, 69.7% final (miss) | runs/r05 |
+| Partition setup slack, slow corner | >= 0 | +1.365 ns | sign-off, runs/r05 |
+| Partition hold slack, fast corner | >= 0 | +0.062 ns | sign-off, runs/r05 |
+| Partition DRC, LVS, IR drop | 0, clean, 1.5% | 0 markers, clean, 0.078% | sign-off, runs/r05 |
+| Partition clock skew and insertion, slow | 0.5 ns, 2.7 ns | ch_clk 0.339 / 2.154 ns, core_clk 0.268 / 1.784 ns | `make chan-clock-check`, runs/r05 |
 | Mutants, partition | 85% all, 70% control | 90%, 75% | `--only mutants` on mpla_chan |
 | Mutants, top | 85% all, 70% control | 86.7% (26 of 30), 95%; 25 of 30 with two multipliers | `--only mutants` on mpla_top, CI dry run of commit after `NUM_MULT` = 1 |
 | Line and branch coverage | 90% | 98.2% lines, 97.1% branches | `--only coverage` on mpla_top |
