@@ -15,18 +15,24 @@ channel is one hardened partition, `mpla_chan`, placed four times in the top,
 **Status: not signed off.** The RTL, the reference model and the self-checking
 testbench are complete at full size. The partition, `mpla_chan`, is routed to
 GDS and signed off: `signoff run signoff/mpla_chan.toml` ends `SIGNOFF PASS`
-on commit `3a9d325` (runs/r05). The top is placed and globally routed at the
-real clocks, with the coefficient and scratch SRAMs turned (design review row
-R11), and is being taken through its clock tree and routing. The top has no
-`SIGNOFF PASS`, so the design as a whole is not signed off; what is open is
-listed below.
+on commit `3a9d325` (runs/r05). The top, `mpla_top`, has been taken through
+scan, clock tree and routing to a GDS on commit `7e59df7` (runs/r06), with
+the coefficient and scratch SRAMs turned (design review row R11). Its
+sign-off run fails on setup and hold slack, clock pin slew, two electrical
+limits and the scan ports' budgets, each listed with its figure in
+`signoff/pending`. The design as a whole is not signed off.
+
+**RTL freeze** is declared at commit `8161a64`, the last change to `rtl/`.
+The first full pass called for no RTL change: its misses are traced to the
+top's placement and routing (runs/r06). A later RTL change needs a reason
+from a report, a review finding or a failing test.
 
 ## Targets and measured results
 
 The bench, coverage, mutant and synthesis figures come from the CI run of
-commit `67586ae` (`make ci`, 8 passed, 0 failed, 15 minutes). The partition's
-physical figures come from the flow's own reports of commit `f58ff4c`, and
-the first-synthesis figures from the runs named in runs/. "Bench" rows are
+commit `67586ae` (`make ci`, 8 passed, 0 failed, 15 minutes), repeated on a
+clean clone of commit `39fd2a7` with the same result. The physical figures
+come from the runs named in the table and in runs/, each with its commit. "Bench" rows are
 from `signoff run signoff/mpla_top.toml --only design,bench`.
 
 | Target (requirements) | Limit | Measured | Run |
@@ -50,25 +56,44 @@ from `signoff run signoff/mpla_top.toml --only design,bench`.
 | Four-state reset check (Icarus) | no unknown control | 0 unknown of 38 | `make xcheck` |
 | Top setup at global route, slow corner, ideal clocks | within 5% of each period | `core_clk` -0.043 ns, `ch*_clk` -0.18 ns (sample bus, ideal clocks), `pclk` +0.47 ns | runs/r04, commit `221286e` |
 | Top global-route overflow, memory pins (R9, R11) | 0, every pin routes | 0; 188 of 188 and 186 of 186 pins, SRAMs turned R270 | runs/r04 |
-| Utilization, top | 56% | 53.2% placed | runs/r04 |
-| Top timing after the clock tree, routing, IR drop, DRC, LVS | see requirements | not run yet | |
+| Utilization, top, placed | 56% | 53.2% | runs/r04 |
+| Top sign-off | `SIGNOFF PASS` | FAIL: slack, clocks, electrical, sdc, record (in `signoff/pending`); drc not finished in this pass | runs/r06, commit `7e59df7` |
+| Top setup slack, slow corner, routed | >= 0 | -1.571 ns (`pclk`, APB address to `pready`), -0.63 ns `core_clk` | sign-off, runs/r06 |
+| Top hold slack, fast corner, routed | >= 0 | -0.040 ns (one pattern FIFO scan input) | sign-off, runs/r06 |
+| Top routing DRC (router), antennas | 0 | 0, 0 | flow, runs/r06 |
+| Top IR drop, LVS | 1.5%, clean | 0.163%, clean | sign-off, runs/r06 |
+| Sample bus capture (R7), channel reset (R8), flat | >= 0 | setup +0.95 ns, hold +3.32 ns; removal +0.77 ns, recovery +3.86 ns (worst of both corners) | `make check-flat-timing`, runs/r06 |
+| Clock skew across both levels, slow | 0.5 ns | ch*_clk 0.55 to 0.58 ns, core_clk 0.93 ns, pclk 2.11 ns (misses) | `make check-flat-timing`, runs/r06 |
+| Clock insertion, top pin to channel flops, slow | 4.6 ns | 2.59 to 2.68 ns | `make check-flat-timing`, runs/r06 |
+| Clock insertion within the top, slow | 2.7 ns | ch*_clk 2.83 to 2.87 ns, core_clk 3.17 ns, pclk 4.87 ns (misses) | `make check-flat-timing`, runs/r06 |
+| Scan shift, every chain of both levels | every bit | 2 partition chains, 6 top chains, every bit as shifted in | `make check-scan`, runs/r06 |
+| Utilization, top, final | 56% | 62.0% | `make check-layout`, runs/r06 |
 
 Fit figures rest on the SRAMs' kit views; SRAM timing is the kit's Liberty at
 each corner.
 
 ## What is open
 
-- Top level: the clock tree, scan stitching, routing and GDS are not
-  finished. Placement leaves 67 logic cells of `apb_regs` in the plain
-  channels between partitions, which should hold only wires and repeaters
-  (found by `make check-layout`), and utilization is 53.2% against 56%.
-- Full `signoff run` at either level has not been recorded.
-- Flat timing (`scripts/flat_timing.sh`), the scan shift simulation
-  (`scripts/scan_shift.sh`) and the layout check (`scripts/check_layout.tcl`)
-  are written and were each seen to fail on a bad input. On the placed top
-  they fail, as they should: no chains are stitched, there is no clock tree
-  (channel reset removal -1.2 ns before the tree, review finding R8) and
-  the wires are estimated.
+- Top sign-off: every row of `signoff/pending`. The legalizer puts
+  `u_apb_regs` logic into the plain channels between partitions (48, 30 and
+  17 cells, found by `make check-layout`), which should hold only wires and
+  repeaters. Those cells drive the wires behind the electrical and `pclk`
+  misses. The next pass keeps logic out of the channels at legalization and
+  adds a scripted ECO stage on the routed database.
+- The top's sign-off was run in two parts, everything but the DRC decks and
+  the checks that CI runs (design, bench, coverage, mutants), and the DRC
+  decks alone. The DRC part had not finished when these figures were taken.
+- Clock skew across both levels misses 0.5 ns on every clock at the slow
+  corner, and insertion within the top misses 2.7 ns (`pclk` reaches the
+  controllers in the west strip and the register block in the east).
+- Utilization is 69.7% in the partition and 62.0% at the top after routing,
+  against the specification's 56%. Scan, the clock trees, repair buffers
+  and antenna diodes add the difference.
+- The `record` check of the top fails until its run passes and its figures
+  are written to `runs/signoff.csv`.
+- Neither level has been rebuilt from an empty build folder with
+  `make signoff` yet. Routing the top takes about 110 minutes on four
+  threads.
 - `scripts/check_frontends.sh` proves that Yosys's own reader and
   `read_slang` elaborate the partition alike. For the whole top the proof is
   undecided, because the two readers name the solver's array registers
@@ -120,4 +145,9 @@ It runs the model tests, `signoff run --only lock,design,bench,mutants` on
 both levels, the partition flow through placement with the floorplan check,
 the top's synthesis, `signoff run --early` on both levels and the four-state
 check. Other targets: `make chan-place`, `make chan-final` (partition to GDS),
-`make top-synth`, `make top-place`, `make xcheck`.
+`make top-synth`, `make top-place`, `make top-final` (top to GDS),
+`make handoff` (GDS, LEF, Liberty and SPEF of three corners, netlist and SDC
+of both levels under `build/handoff`), `make signoff` (both levels rebuilt
+and signed off, then the project's own checks), `make check-flat-timing`,
+`make check-scan`, `make check-layout`, `make chan-clock-check` and
+`make xcheck`.
