@@ -59,8 +59,11 @@ diodes and 65,160 fill cells.
 Sign-off
 --------
 
-Everything but ``design``, ``bench``, ``coverage``, ``mutants`` (run in CI)
-and ``drc`` (run separately) was run in one pass (``build/signoff_top_full``):
+The run was split in three. ``--only lock,design,bench,coverage,mutants``
+passed every check. The DRC decks alone were stopped after 33 minutes with
+the maximal deck unfinished (front-end, well and back-end decks: 0 items),
+so ``drc`` has no verdict. Everything else ran in one pass
+(``build/signoff_top_full``):
 ``SIGNOFF FAIL``. Passed: lock, gatesim, size (37,969 cells), equiv, rtl,
 structure, crossings, placement, macros, grid, routing, antenna, power
 (77.3 mW), ir (VDD 0.107%, VSS 0.163%), lvs, corners, parasitics,

@@ -80,9 +80,19 @@ each corner.
   repeaters. Those cells drive the wires behind the electrical and `pclk`
   misses. The next pass keeps logic out of the channels at legalization and
   adds a scripted ECO stage on the routed database.
-- The top's sign-off was run in two parts, everything but the DRC decks and
-  the checks that CI runs (design, bench, coverage, mutants), and the DRC
-  decks alone. The DRC part had not finished when these figures were taken.
+- The top's sign-off was run in three parts: lock, design, bench, coverage
+  and mutants (all passed), everything else but the DRC decks (the misses
+  above), and the DRC decks alone. The DRC part was stopped after 33 minutes
+  with the maximal deck unfinished, so `drc` has no verdict. The front-end,
+  well and back-end decks had reported 0 items.
+- In scan chains 0 to 3 the partition's first falling-edge register follows
+  a rising-edge register of the controller, so it repeats the previous bit
+  and holds none of its own. The chains shift, but that register is not
+  tested on its own. Putting the partition's chain first fixes it.
+- The top's clock tree was balanced against the partition's views as they
+  stood before the partition's final rebuild, whose internal latency is
+  about 0.4 ns shorter. Against the final views the channel clocks spread
+  by 0.55 to 0.58 ns at the slow corner (flat timing), over 0.5 ns.
 - Clock skew across both levels misses 0.5 ns on every clock at the slow
   corner, and insertion within the top misses 2.7 ns (`pclk` reaches the
   controllers in the west strip and the register block in the east).
