@@ -30,8 +30,8 @@ from a report, a review finding or a failing test.
 ## Targets and measured results
 
 The bench, coverage, mutant and synthesis figures come from the CI run of
-commit `67586ae` (`make ci`, 8 passed, 0 failed, 15 minutes), repeated on a
-clean clone of commit `39fd2a7` with the same result. The physical figures
+commit `67586ae` (`make ci`, 8 passed, 0 failed, 15 minutes), repeated on clean
+clones of commits `39fd2a7` and `57ed3e1` with the same result. The physical figures
 come from the runs named in the table and in runs/, each with its commit. "Bench" rows are
 from `signoff run signoff/mpla_top.toml --only design,bench`.
 
