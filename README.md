@@ -10,7 +10,7 @@ the result stream and the four channel clock and reset controllers. The
 channel is one hardened partition, `mpla_chan`, placed four times in the top,
 `mpla_top`.
 
-![Channel partition, placed](runs/images/r01_mpla_chan_place.png)
+![The top, routed: four partitions along the west edge, solver and SRAMs in the east](runs/images/r06_mpla_top_final.png)
 
 **Status: not signed off.** The RTL, the reference model and the self-checking
 testbench are complete at full size. The partition, `mpla_chan`, is routed to
