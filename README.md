@@ -102,7 +102,9 @@ each corner.
 - The `record` check of the top fails until its run passes and its figures
   are written to `runs/signoff.csv`.
 - Neither level has been rebuilt from an empty build folder with
-  `make signoff` yet. Routing the top takes about 110 minutes on four
+  `make signoff` yet. `make chan-handoff` has collected the partition's
+  views. `make top-handoff` was not run, because it would first rebuild the
+  top's clock tree and routing against the partition's final views. Routing the top takes about 110 minutes on four
   threads.
 - `scripts/check_frontends.sh` proves that Yosys's own reader and
   `read_slang` elaborate the partition alike. For the whole top the proof is
