@@ -170,13 +170,15 @@ foreach inst $partitions n {0 1 2 3} {
   puts [format "Partition %s at %.2f %.2f" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Keep logic out of the plain channels. The blockages are soft, so that
-# repeaters can still be placed there.
+# Keep logic out of the plain channels. The global placer does not honour
+# soft blockages, and with soft ones it left register-block logic in the
+# channels, millimetres from its loads, so these are hard. Placement turns
+# them into fences that take only the repeaters that later repairs put
+# there.
 for {set n 0} {$n < 3} {incr n} {
   set below [[lindex $partitions $n] getBBox]
   set above [[lindex $partitions [expr {$n + 1}]] getBBox]
-  set blockage [odb::dbBlockage_create $block [$below xMin] [$below yMax] [$below xMax] [$above yMin]]
-  $blockage setSoft
+  odb::dbBlockage_create $block [$below xMin] [$below yMax] [$below xMax] [$above yMin]
 }
 
 # Stand the memories against the east edge, the coefficient table to the

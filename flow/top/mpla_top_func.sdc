@@ -68,12 +68,14 @@ set_output_delay {*}$apb -max 8.0 $apb_outputs
 
 # Scan ports, chains 0 to 3 on the channel clocks, 4 on core_clk, 5 on pclk
 set chain_clocks {ch0_clk ch1_clk ch2_clk ch3_clk core_clk pclk}
+# (counted, like every other port, from the registers' mean clock arrival)
 foreach clock $chain_clocks chain {0 1 2 3 4 5} {
   set budget [expr {0.2 * [get_property [get_clocks $clock] period]}]
-  set_input_delay -clock $clock -min 0.0 [get_ports "scan_in\[$chain\]"]
-  set_input_delay -clock $clock -max $budget [get_ports "scan_in\[$chain\]"]
-  set_output_delay -clock $clock -min 0.0 [get_ports "scan_out\[$chain\]"]
-  set_output_delay -clock $clock -max $budget [get_ports "scan_out\[$chain\]"]
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
 }
 
 # Both resets are asserted asynchronously and released through a synchronizer

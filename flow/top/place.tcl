@@ -132,6 +132,44 @@ global_placement -timing_driven -routability_driven -density $placement_density
 estimate_parasitics -placement
 write_db $build/4_gpl.odb
 
+# Move the cells that global placement left over a partition, a plain
+# channel or a strip to the east region's edge, level with where they were.
+# Drawn west by the strip's nets, some 200 register-block cells stay there at
+# the placer's final overflow, and the legalizer found no room for them
+# nearer. The strip's own cells are fixed by now.
+set partition_boxes [lmap inst [find_macros $partition] { $inst getBBox }]
+set east_edge [expr {[tcl::mathfunc::max {*}[lmap box $partition_boxes { $box xMax }]] + $halo}]
+set stranded 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  if {$x < $east_edge} {
+    $inst setLocation $east_edge $y
+    incr stranded
+  }
+}
+puts "Moved $stranded cells from over the partitions and channels to the east region"
+
+# Open the plain channels again for the repeaters that the repairs insert
+# along the nets that cross them. As fences they kept out the buffers that
+# the repairs put over the partitions, and the legalizer moved those too far.
+set partition_boxes [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} $partition_boxes]
+foreach below [lrange $partition_boxes 0 end-1] above [lrange $partition_boxes 1 end] {
+  set box [list [$below xMin] [$below yMax] [$below xMax] [$above yMin]]
+  set found 0
+  foreach blockage [$block getBlockages] {
+    set shape [$blockage getBBox]
+    if {[list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] eq $box} {
+      odb::dbBlockage_destroy $blockage
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    error "no blockage over the plain channel at y [expr {double([$below yMax]) / $dbu}]"
+  }
+}
+
 # Turn the strip blockages into fences for legalization
 foreach entry $fences {
   lassign $entry n fence members blockage

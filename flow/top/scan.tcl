@@ -1,7 +1,11 @@
 # Top scan chains
 
-# Chain k of 0 to 3 runs through the chk_clk registers of the top, which are
-# the channel controller's, and then the partition's own ch_clk chain. Chain
+# Chain k of 0 to 3 runs through the partition's own ch_clk chain and then
+# the chk_clk registers of the top, which are the channel controller's. The
+# partition's chain comes first since it begins with its falling-edge
+# registers: behind a rising-edge register of the top, the first of them
+# took the same bit as that register at each shift and held none of its
+# own. Chain
 # 4 runs through the top's core_clk registers and then each partition's
 # core_clk chain from the south, and chain 5 through the pclk registers.
 # Each chain stays in one clock domain, and the top's tree balances every
@@ -128,7 +132,25 @@ foreach spec $chain_specs {
   set in_port "scan_in\[$index\]"
   set out_port "scan_out\[$index\]"
 
-  # Order the top's registers from the input port
+  # A channel chain starts with its partition's chain
+  set previous [buffer_port $in_port]
+  set partition_first [expr {$index < 4}]
+  set start_box [[$block findBTerm $in_port] getBBox]
+  if {$partition_first} {
+    foreach segment $segments {
+      lassign $segment name pin
+      set chan_inst [$block findInst $name]
+      set scan_in [$chan_inst findITerm "scan_in\[$pin\]"]
+      untie [$scan_in getNet]
+      $scan_in connect $previous
+      set scan_out [$chan_inst findITerm "scan_out\[$pin\]"]
+      set previous [$scan_out getNet]
+      set start_box [$scan_out getBBox]
+    }
+  }
+
+  # Order the top's registers from the input port, or from the end of the
+  # partition's chain
   set registers {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
@@ -136,8 +158,7 @@ foreach spec $chain_specs {
       lappend registers $inst
     }
   }
-  set port_box [[$block findBTerm $in_port] getBBox]
-  set chain [serpentine $registers [$port_box xMin] [$port_box yMin]]
+  set chain [serpentine $registers [$start_box xMin] [$start_box yMin]]
 
   # Move the last register that takes no foreign data to the end
   set last [expr {[llength $chain] - 1}]
@@ -150,7 +171,6 @@ foreach spec $chain_specs {
   }
 
   # Connect the scan data in order, and every scan enable
-  set previous [buffer_port $in_port]
   foreach inst $chain {
     [$inst findITerm SCD] connect $previous
     [$inst findITerm SCE] connect $scan_enable
@@ -162,8 +182,8 @@ foreach spec $chain_specs {
     }
   }
 
-  # Join the partitions' chains in turn, in place of their tie cells
-  foreach segment $segments {
+  # Join the partitions' core_clk chains in turn, in place of their tie cells
+  foreach segment [expr {$partition_first ? {} : $segments}] {
     lassign $segment name pin
     set chan_inst [$block findInst $name]
     set scan_in [$chan_inst findITerm "scan_in\[$pin\]"]
@@ -180,8 +200,8 @@ foreach spec $chain_specs {
   $out_bterm connect $previous
   buffer_port $out_port
 
-  puts "Scan: chain $index holds [llength $chain] $clock registers of the top, the last\
-    [[lindex $chain end] getName], then [llength $segments] partition chains"
+  puts "Scan: chain $index holds [expr {$partition_first ? "[llength $segments] partition chain, then " : ""}][llength $chain]\
+    $clock registers of the top, the last [[lindex $chain end] getName][expr {$partition_first ? "" : ", then [llength $segments] partition chains"}]"
   incr stitched [llength $chain]
 }
 
