@@ -195,6 +195,7 @@ chan-clean:
 # Top level
 -include flow/top/top.mk
 -include flow/top/route.mk
+-include flow/top/eco.mk
 
 # Project checks of what sign-off does not measure
 -include scripts/checks.mk

@@ -1,11 +1,7 @@
 # Top scan chains
 
 # Chain k of 0 to 3 runs through the partition's own ch_clk chain and then
-# the chk_clk registers of the top, which are the channel controller's. The
-# partition's chain comes first since it begins with its falling-edge
-# registers: behind a rising-edge register of the top, the first of them
-# took the same bit as that register at each shift and held none of its
-# own. Chain
+# the chk_clk registers of the top, which are the channel controller's. Chain
 # 4 runs through the top's core_clk registers and then each partition's
 # core_clk chain from the south, and chain 5 through the pclk registers.
 # Each chain stays in one clock domain, and the top's tree balances every

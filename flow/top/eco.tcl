@@ -1,0 +1,267 @@
+# Top timing repair on the routed database
+
+source $::env(PROJECT_ROOT)/flow/top/views.tcl
+source $::env(PROJECT_ROOT)/flow/common/checks.tcl
+set ::clock_tree_built 1
+load_top_stage $::env(TOP_INPUT_DB)
+source $::env(PROJECT_ROOT)/flow/common/routing.tcl
+set block [ord::get_db_block]
+file mkdir $build/reports
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Print how long the step just ended took
+set step_start [clock seconds]
+proc end_step {name} {
+  set now [clock seconds]
+  puts [format "ECO step %-22s %5d s" $name [expr {$now - $::step_start}]]
+  set ::step_start $now
+}
+
+# Extract the routed wires with the kit's nominal rules, and annotate the
+# slow corner with 12% more wire capacitance and the fast one with 12% less,
+# as the partition's views do. The extractor rewrites every wire in its own
+# order and joins off-grid pins by skew segments, which the detailed router
+# then stops on (DRT-1010), so each wire is kept aside and put back after.
+proc annotate_parasitics {stem} {
+  set block [ord::get_db_block]
+  set saved {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    lappend saved $net $copy
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $stem.spef
+  foreach {net copy} $saved {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+  }
+  set in [open $stem.spef]
+  set text [read $in]
+  close $in
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+      error "no capacitance unit in $stem.spef"
+    }
+    set out [open ${stem}_$corner.spef w]
+    puts -nonewline $out $scaled
+    close $out
+    read_spef -corner $corner ${stem}_$corner.spef
+    file delete ${stem}_$corner.spef
+  }
+  file delete $stem.spef
+}
+
+# Write slack per clock, the worst paths and the electrical misses
+proc report_eco {stage} {
+  set reports $::build/reports/5_eco
+  report_clock_slack ${reports}_clocks_$stage.txt
+  set paths ${reports}_paths_$stage.txt
+  file delete $paths
+  foreach command {
+    "report_worst_slack -max"
+    "report_tns -max"
+    "report_worst_slack -min"
+    "report_tns -min"
+    "report_checks -path_delay max -group_path_count 20 -format end"
+    "report_checks -path_delay min -group_path_count 20 -format end"
+    "report_checks -path_delay max -group_path_count 2 -fields {slew capacitance fanout}"
+  } {
+    tee -file $paths -append $command
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > ${reports}_electrical_$stage.txt
+  puts "Reports: ${reports}_*_$stage.txt"
+}
+
+# Count the logic cells, fill and diodes apart
+proc count_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_filler $master] || [$master getName] eq $::antenna_cell} continue
+    incr count
+  }
+  return $count
+}
+
+# Return each signal net's pins, with the master, place and orientation of
+# their cells
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# Time the routed database as sign-off does
+puts "ECO: extracting [$block getName] before repair"
+annotate_parasitics $build/5_eco
+end_step extraction
+report_eco before
+end_step "report before"
+set cells_before [count_cells]
+
+# Take the fill out and note what stands, so that only the repair's own
+# cells move and only their nets are rerouted
+remove_fillers
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins]
+end_step "fill removed"
+
+# Keep the routing stage's capacities for the nets that are routed again
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment TopMetal1 0.05
+global_route -start_incremental
+end_step "incremental start"
+
+# Take out the hold delay cells on failing setup paths that hold does not
+# need. The hold repairs of the tree and routing stages strung delay cells
+# along solver paths with 0.3 to 1.1 ns of hold slack through each, and at
+# the slow corner each costs 0.6 to 0.9 ns of setup. One cell goes at a time,
+# the one with the most hold slack left over its own delay, until none keeps
+# the hold margin at both corners. The latest arrivals give the slow
+# corner's delay and the earliest the fast one's.
+set setup_margin 0.05
+set hold_margin 0.10
+set removed {}
+while {1} {
+  tee -quiet -variable failing "report_checks -path_delay max -corner slow -slack_max $setup_margin\
+    -group_path_count 100 -endpoint_path_count 1 -format full"
+  set best ""
+  set best_room $hold_margin
+  foreach name [lsort -unique [regexp -all -inline -line {\S+(?=/X \(sg13g2_dlygate)} $failing]] {
+    set output [get_pins $name/X]
+    set input [get_pins $name/A]
+    set room 1e9
+    foreach corner {slow fast} range {max min} {
+      set hold [expr {1e9 * [[lindex [find_timing_paths -path_delay min -corner $corner -through $output] 0] slack]}]
+      set delay [expr {[get_property $output arrival_${range}_rise] - [get_property $input arrival_${range}_rise]}]
+      set room [expr {min($room, $hold - $delay)}]
+    }
+    if {$room > $best_room} {
+      set best $name
+      set best_room $room
+    }
+  }
+  if {$best eq ""} break
+  set inst [$block findInst $best]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set load [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$load findITerm $pin] connect $input_net
+  }
+  foreach bterm [$output_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  lappend removed $best
+  puts [format "ECO: removed delay cell %s, %.3f ns of hold slack left over its delay" $best $best_room]
+}
+puts "ECO: [llength $removed] delay cells removed"
+end_step "delay cells"
+
+# Lock every cell that the repair left as it was, so that the legalizer
+# moves only new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
+  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+join_fences
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+end_step "detailed placement"
+
+# Take the wires off every net whose pins changed or moved
+set rerouted 0
+dict for {name terms} [net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+set cells_after [count_cells]
+puts "ECO: [expr {$cells_after - $cells_before}] cells added ($cells_before to $cells_after),\
+  [llength $locked] left in place, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt
+end_step "global route"
+
+# Fill the rows before detailed routing, so that the router sees the fill
+filler_placement $fill_cells
+global_connect
+end_step fill
+
+# Route in detail, then repair what antennas are left and route again
+set drc_report $build/reports/5_eco_drc.rpt
+set route_args [list -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+end_step "detailed route"
+unset_dont_use $antenna_cell
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  puts "ECO: antenna repair, round $round after detailed route"
+  remove_fillers
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
+  join_fences
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_args
+  end_step "antenna round $round"
+}
+check_antennas -report_file $build/reports/5_eco_antennas.rpt
+if {![design_is_routed]} {
+  error "the top has unrouted nets after the repair"
+}
+
+# Count the router's markers
+set markers 0
+if {[file exists $drc_report]} {
+  set markers [regexp -all -line {^violation type} [exec cat $drc_report]]
+}
+puts "ECO: detailed route left $markers markers in $drc_report"
+
+# Time the repaired database as before
+puts "ECO: extracting [$block getName] after repair"
+annotate_parasitics $build/5_eco
+end_step "extraction after"
+report_eco after
+end_step "report after"
+if {$markers} {
+  error "detailed route left $markers markers"
+}
+report_design_area
+write_db $::env(TOP_OUTPUT_DB)
