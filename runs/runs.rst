@@ -18,6 +18,8 @@ r04a     mpla_top     global route   -4.28  -      -      10,427   -     -      
 r04      mpla_top     global route   -0.18  -23.19 -0.38  0        -     711,092   r04_top_placement
 r05      mpla_chan    sign-off       +1.37  0.00   +0.06  0        0     265,254   r05_chan_signoff
 r06      mpla_top     sign-off       -1.57  -9.10  -0.04  0        0     827,646   r06_top_first_full_pass
+r07a     mpla_top     sign-off       -0.30  -0.98  +0.00  0        0     817,841   r07_top_channels_eco (routed)
+r07      mpla_top     sign-off       -0.06  -0.16  +0.00  0        0     817,710   r07_top_channels_eco (ECO)
 ======== ============ ============== ====== ====== ====== ======== ===== ========= =============================
 
 The r02 area includes the two top SRAMs (129,200 um2). The r04 WNS is that of the

@@ -10,28 +10,30 @@ the result stream and the four channel clock and reset controllers. The
 channel is one hardened partition, `mpla_chan`, placed four times in the top,
 `mpla_top`.
 
-![The top, routed: four partitions along the west edge, solver and SRAMs in the east](runs/images/r06_mpla_top_final.png)
+![The top, routed: four partitions along the west edge, solver and SRAMs in the east](runs/images/r07_mpla_top_final.png)
 
 **Status: not signed off.** The RTL, the reference model and the self-checking
 testbench are complete at full size. The partition, `mpla_chan`, is routed to
 GDS and signed off: `signoff run signoff/mpla_chan.toml` ends `SIGNOFF PASS`
-on commit `3a9d325` (runs/r05). The top, `mpla_top`, has been taken through
-scan, clock tree and routing to a GDS on commit `7e59df7` (runs/r06), with
-the coefficient and scratch SRAMs turned (design review row R11). Its
-sign-off run fails on setup and hold slack, clock pin slew, two electrical
-limits and the scan ports' budgets, each listed with its figure in
-`signoff/pending`. The design as a whole is not signed off.
+on commit `3a9d325` (runs/r05). The top, `mpla_top`, is routed to GDS with
+scan, its clock tree and an ECO on the routed database, on the flow of
+commits `95ed977` and `6a8f2b5` (runs/r07), with the coefficient and
+scratch SRAMs turned (design review row R11). Its sign-off misses setup by
+0.056 ns on four `core_clk` endpoints and clock pin slew on one pin, and
+its DRC run on the final layout had not ended when these figures were
+written. Each open item stands with its figure in `signoff/pending`. The
+design as a whole is not signed off.
 
 **RTL freeze** is declared at commit `8161a64`, the last change to `rtl/`.
-The first full pass called for no RTL change: its misses are traced to the
-top's placement and routing (runs/r06). A later RTL change needs a reason
+Neither full pass called for an RTL change: their misses were traced to the
+top's placement and routing (runs/r06, runs/r07). A later RTL change needs a reason
 from a report, a review finding or a failing test.
 
 ## Targets and measured results
 
 The bench, coverage, mutant and synthesis figures come from the CI run of
 commit `67586ae` (`make ci`, 8 passed, 0 failed, 15 minutes), repeated on clean
-clones of commits `39fd2a7` and `57ed3e1` with the same result. The physical figures
+clones of commits `39fd2a7`, `57ed3e1` and `95ed977` with the same result. The physical figures
 come from the runs named in the table and in runs/, each with its commit. "Bench" rows are
 from `signoff run signoff/mpla_top.toml --only design,bench`.
 
@@ -57,55 +59,58 @@ from `signoff run signoff/mpla_top.toml --only design,bench`.
 | Top setup at global route, slow corner, ideal clocks | within 5% of each period | `core_clk` -0.043 ns, `ch*_clk` -0.18 ns (sample bus, ideal clocks), `pclk` +0.47 ns | runs/r04, commit `221286e` |
 | Top global-route overflow, memory pins (R9, R11) | 0, every pin routes | 0; 188 of 188 and 186 of 186 pins, SRAMs turned R270 | runs/r04 |
 | Utilization, top, placed | 56% | 53.2% | runs/r04 |
-| Top sign-off | `SIGNOFF PASS` | FAIL: slack, clocks, electrical, sdc, record (in `signoff/pending`); drc not finished in this pass | runs/r06, commit `7e59df7` |
-| Top setup slack, slow corner, routed | >= 0 | -1.571 ns (`pclk`, APB address to `pready`), -0.63 ns `core_clk` | sign-off, runs/r06 |
-| Top hold slack, fast corner, routed | >= 0 | -0.040 ns (one pattern FIFO scan input) | sign-off, runs/r06 |
-| Top routing DRC (router), antennas | 0 | 0, 0 | flow, runs/r06 |
-| Top IR drop, LVS | 1.5%, clean | 0.163%, clean | sign-off, runs/r06 |
-| Sample bus capture (R7), channel reset (R8), flat | >= 0 | setup +0.95 ns, hold +3.32 ns; removal +0.77 ns, recovery +3.86 ns (worst of both corners) | `make check-flat-timing`, runs/r06 |
-| Clock skew across both levels, slow | 0.5 ns | ch*_clk 0.55 to 0.58 ns, core_clk 0.93 ns, pclk 2.11 ns (misses) | `make check-flat-timing`, runs/r06 |
-| Clock insertion, top pin to channel flops, slow | 4.6 ns | 2.59 to 2.68 ns | `make check-flat-timing`, runs/r06 |
-| Clock insertion within the top, slow | 2.7 ns | ch*_clk 2.83 to 2.87 ns, core_clk 3.17 ns, pclk 4.87 ns (misses) | `make check-flat-timing`, runs/r06 |
-| Scan shift, every chain of both levels | every bit | 2 partition chains, 6 top chains, every bit as shifted in | `make check-scan`, runs/r06 |
-| Utilization, top, final | 56% | 62.0% | `make check-layout`, runs/r06 |
+| Top sign-off | `SIGNOFF PASS` | not yet: slack and clocks open, record, drc without a verdict (in `signoff/pending`) | runs/r07 |
+| Top setup slack, slow corner, routed | >= 0 | -0.056 ns, 4 `core_clk` endpoints (-1.571 ns in r06); every other clock met | sign-off, runs/r07 |
+| Top hold slack, fast corner, routed | >= 0 | met (-0.040 ns in r06) | sign-off, runs/r07 |
+| Top clock pin slew, typical | 150 ps | 224.7 ps on 1 pin (343 ps on 56 pins in r06) | sign-off, runs/r07 |
+| Top electrical limits, scan port budgets | pass | pass | sign-off, runs/r07 |
+| Top routing DRC (router), antennas | 0 | 0, 0 | flow, runs/r07 |
+| Top IR drop, LVS | 1.5%, clean | pass, clean, on the layout before the ECO (0.163% and clean in r06) | sign-off, runs/r07 |
+| Sample bus capture (R7), channel reset (R8), flat | >= 0 | setup +0.956 ns, hold +3.32 ns; recovery +4.26 ns, removal +0.63 ns (worst of both corners) | `make check-flat-timing`, runs/r07 |
+| Flat setup across both levels, slow | >= 0 | -0.384 ns `core_clk`, -0.021 to -0.310 ns on one endpoint each of `ch1_clk` to `ch3_clk` (misses) | `make check-flat-timing`, runs/r07 |
+| Clock skew across both levels, slow | 0.5 ns | ch*_clk 0.317 to 0.320 ns, pclk 0.237 ns, core_clk 0.927 ns (miss) | `make check-flat-timing`, runs/r07 |
+| Clock insertion, top pin to channel flops, slow | 4.6 ns | 2.62 to 2.81 ns | `make check-flat-timing`, runs/r07 |
+| Clock insertion within the top, slow | 2.7 ns | ch*_clk 2.46 to 2.48 ns, pclk 1.55 ns, core_clk 3.17 ns (miss) | `make check-flat-timing`, runs/r07 |
+| Scan shift, every chain of both levels | every bit | 2 partition chains, 6 top chains, every bit as shifted in | `make check-scan`, runs/r07 |
+| Utilization, top, final | 56% | 61.3% | `make check-layout`, runs/r07 |
 
 Fit figures rest on the SRAMs' kit views; SRAM timing is the kit's Liberty at
 each corner.
 
 ## What is open
 
-- Top sign-off: every row of `signoff/pending`. The legalizer puts
-  `u_apb_regs` logic into the plain channels between partitions (48, 30 and
-  17 cells, found by `make check-layout`), which should hold only wires and
-  repeaters. Those cells drive the wires behind the electrical and `pclk`
-  misses. The next pass keeps logic out of the channels at legalization and
-  adds a scripted ECO stage on the routed database.
-- The top's sign-off was run in three parts: lock, design, bench, coverage
-  and mutants (all passed), everything else but the DRC decks (the misses
-  above), and the DRC decks alone. The DRC part was stopped after 33 minutes
-  with the maximal deck unfinished, so `drc` has no verdict. The front-end,
-  well and back-end decks had reported 0 items.
-- In scan chains 0 to 3 the partition's first falling-edge register follows
-  a rising-edge register of the controller, so it repeats the previous bit
-  and holds none of its own. The chains shift, but that register is not
-  tested on its own. Putting the partition's chain first fixes it.
-- The top's clock tree was balanced against the partition's views as they
-  stood before the partition's final rebuild, whose internal latency is
-  about 0.4 ns shorter. Against the final views the channel clocks spread
-  by 0.55 to 0.58 ns at the slow corner (flat timing), over 0.5 ns.
-- Clock skew across both levels misses 0.5 ns on every clock at the slow
-  corner, and insertion within the top misses 2.7 ns (`pclk` reaches the
-  controllers in the west strip and the register block in the east).
-- Utilization is 69.7% in the partition and 62.0% at the top after routing,
+- Top sign-off: every row of `signoff/pending`. Four `core_clk` endpoints
+  in the solver's multiplier miss setup by up to 0.056 ns, with no hold
+  delay cell left on their paths for the ECO stage to take out, and one
+  solver clock pin has a slew of 224.7 ps. The top's sign-off was run in
+  parts. On the final layout, parasitics, corners, constrained, exceptions,
+  electrical, sdc and antenna passed (electrical and sdc failed only on
+  their pending rows, now removed), and routing, LVS and the DRC decks were
+  still running when these figures were written. Placement, grid, macros,
+  power, IR, gatesim, equivalence, structure, crossings and levels passed
+  in a run that began on the routed layout before the ECO stage replaced it
+  (8 cells and 8 nets changed), so they are to be repeated on the final
+  one. Lock, design, bench, coverage and mutants pass in CI.
+- The plain channels still hold 9, 13 and 2 logic cells of `u_apb_regs`
+  (48, 30 and 17 in r06), put there by a legalization after placement.
+- `core_clk` misses the skew target across both levels (0.927 ns) and the
+  insertion target within the top (3.17 ns). Flat timing also finds six
+  setup misses that the top's run, which reads the partition by its timing
+  views, does not see (runs/r07). They were not traced yet.
+- In scan chains 0 to 3 one falling-edge register of the partition's own
+  chain follows a rising-edge register, so it repeats the previous bit and
+  holds none of its own (2,284 registers shift in 2,283 cycles in the
+  partition alone). The chains shift, but that register is not tested on
+  its own. Moving the partition's chain ahead of the controller's registers
+  did not change it. The fix is in the partition's chain order.
+- Utilization is 69.7% in the partition and 61.3% at the top after routing,
   against the specification's 56%. Scan, the clock trees, repair buffers
   and antenna diodes add the difference.
 - The `record` check of the top fails until its run passes and its figures
   are written to `runs/signoff.csv`.
 - Neither level has been rebuilt from an empty build folder with
-  `make signoff` yet. `make chan-handoff` has collected the partition's
-  views. `make top-handoff` was not run, because it would first rebuild the
-  top's clock tree and routing against the partition's final views. Routing the top takes about 110 minutes on four
-  threads.
+  `make signoff` yet. The top's flow from floorplan to its views takes
+  about 95 minutes on eight threads (runs/r07).
 - `scripts/check_frontends.sh` proves that Yosys's own reader and
   `read_slang` elaborate the partition alike. For the whole top the proof is
   undecided, because the two readers name the solver's array registers
@@ -157,7 +162,8 @@ It runs the model tests, `signoff run --only lock,design,bench,mutants` on
 both levels, the partition flow through placement with the floorplan check,
 the top's synthesis, `signoff run --early` on both levels and the four-state
 check. Other targets: `make chan-place`, `make chan-final` (partition to GDS),
-`make top-synth`, `make top-place`, `make top-final` (top to GDS),
+`make top-synth`, `make top-place`, `make top-eco` (the routed top's ECO),
+`make top-final` (top to GDS),
 `make handoff` (GDS, LEF, Liberty and SPEF of three corners, netlist and SDC
 of both levels under `build/handoff`), `make signoff` (both levels rebuilt
 and signed off, then the project's own checks), `make check-flat-timing`,
