@@ -43,7 +43,7 @@ Item                         r06                   r07, routed        r07, after
 ============================ ===================== ================== ==================
 ``pclk`` setup               -1.571                met                met
 ``core_clk`` setup           -0.63                 -0.302 (9)         -0.056 (4)
-Hold                         -0.040                +0.0003            met
+Hold                         -0.040                +0.0003            +0.0003
 Clock pin slew (typical)     343 ps, 56 pins       224.7 ps, 1 pin    224.7 ps, 1 pin
 Electrical                   1,262 fF, 5.26 ns     pass               pass
 Scan port budgets (``sdc``)  fail                  pass               pass
@@ -83,7 +83,7 @@ Still open
   cycles), so the fix belongs in the partition's chain order.
 - DRC of the final layout: the run of the decks on the GDS before the ECO
   was stopped when the ECO replaced it, and a run on the final GDS was
-  started. Routing and LVS were also still running on the final layout.
+  started. Routing and LVS pass on the final layout.
 - Placement, grid, macros, power, IR, gatesim, equivalence, structure,
   crossings and levels passed in a run that began on the routed layout
   before the ECO replaced it, and are to be repeated on the final one.

@@ -33,7 +33,7 @@ from a report, a review finding or a failing test.
 
 The bench, coverage, mutant and synthesis figures come from the CI run of
 commit `67586ae` (`make ci`, 8 passed, 0 failed, 15 minutes), repeated on clean
-clones of commits `39fd2a7`, `57ed3e1` and `95ed977` with the same result. The physical figures
+clones of commits `39fd2a7`, `57ed3e1`, `95ed977` and `ad35be3` with the same result. The physical figures
 come from the runs named in the table and in runs/, each with its commit. "Bench" rows are
 from `signoff run signoff/mpla_top.toml --only design,bench`.
 
@@ -61,11 +61,11 @@ from `signoff run signoff/mpla_top.toml --only design,bench`.
 | Utilization, top, placed | 56% | 53.2% | runs/r04 |
 | Top sign-off | `SIGNOFF PASS` | not yet: slack and clocks open, record, drc without a verdict (in `signoff/pending`) | runs/r07 |
 | Top setup slack, slow corner, routed | >= 0 | -0.056 ns, 4 `core_clk` endpoints (-1.571 ns in r06); every other clock met | sign-off, runs/r07 |
-| Top hold slack, fast corner, routed | >= 0 | met (-0.040 ns in r06) | sign-off, runs/r07 |
+| Top hold slack, fast corner, routed | >= 0 | +0.0003 ns (-0.040 ns in r06) | sign-off, runs/r07 |
 | Top clock pin slew, typical | 150 ps | 224.7 ps on 1 pin (343 ps on 56 pins in r06) | sign-off, runs/r07 |
 | Top electrical limits, scan port budgets | pass | pass | sign-off, runs/r07 |
 | Top routing DRC (router), antennas | 0 | 0, 0 | flow, runs/r07 |
-| Top IR drop, LVS | 1.5%, clean | pass, clean, on the layout before the ECO (0.163% and clean in r06) | sign-off, runs/r07 |
+| Top IR drop, LVS | 1.5%, clean | IR pass on the layout before the ECO (0.163% in r06); LVS clean on the final layout | sign-off, runs/r07 |
 | Sample bus capture (R7), channel reset (R8), flat | >= 0 | setup +0.956 ns, hold +3.32 ns; recovery +4.26 ns, removal +0.63 ns (worst of both corners) | `make check-flat-timing`, runs/r07 |
 | Flat setup across both levels, slow | >= 0 | -0.384 ns `core_clk`, -0.021 to -0.310 ns on one endpoint each of `ch1_clk` to `ch3_clk` (misses) | `make check-flat-timing`, runs/r07 |
 | Clock skew across both levels, slow | 0.5 ns | ch*_clk 0.317 to 0.320 ns, pclk 0.237 ns, core_clk 0.927 ns (miss) | `make check-flat-timing`, runs/r07 |
@@ -84,8 +84,8 @@ each corner.
   delay cell left on their paths for the ECO stage to take out, and one
   solver clock pin has a slew of 224.7 ps. The top's sign-off was run in
   parts. On the final layout, parasitics, corners, constrained, exceptions,
-  electrical, sdc and antenna passed (electrical and sdc failed only on
-  their pending rows, now removed), and routing, LVS and the DRC decks were
+  electrical, sdc, antenna, routing and LVS passed (electrical and sdc
+  failed only on their pending rows, now removed), and the DRC decks were
   still running when these figures were written. Placement, grid, macros,
   power, IR, gatesim, equivalence, structure, crossings and levels passed
   in a run that began on the routed layout before the ECO stage replaced it
