@@ -182,7 +182,8 @@ namespace eval promote {
     proc $command {args} {}
   }
   variable skipped 0
-  foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
+  variable through 0
+  foreach command {set_max_delay set_min_delay set_multicycle_path} {
     proc $command {args} [string map [list COMMAND ::$command] {
       foreach word $args {
         foreach object $word {
@@ -194,6 +195,20 @@ namespace eval promote {
       }
       eval [list COMMAND] $args
     }]
+  }
+  # A false path from or to a partition port holds for every path through
+  # that pin, as in the partition's timing view, which has no check there:
+  # the wrapper above turns the pin into a -through point
+  proc set_false_path {args} {
+    foreach word $args {
+      foreach object $word {
+        if {![catch {sta::object_type $object} type] && $type eq "Pin" && [get_property $object is_hierarchical]} {
+          incr promote::through
+          break
+        }
+      }
+    }
+    eval [list ::set_false_path] $args
   }
   proc at_mean_arrival {clock} {
     return [list -clock [dict get $promote::clocks $clock]]
@@ -218,7 +233,8 @@ foreach instance $chan_instances {
   namespace eval promote [list ::source $::env(FLAT_CHAN_SDC)]
 }
 puts "flat: the partition's exceptions from $::env(FLAT_CHAN_SDC) applied to $chan_instances,\
-  $promote::skipped at its ports left to the top's constraints"
+  $promote::skipped bounds at its ports left to the top's constraints,\
+  $promote::through false paths at its ports applied through the partition's pins"
 
 # Find the worst slack by check and clock, bounded crossings apart
 set clock_names [lsort [lmap clock [all_clocks] { get_name $clock }]]
@@ -264,6 +280,17 @@ foreach key [lsort -index 0 [lsort -index 1 [dict keys $worst]]] {
   set failing [expr {[dict exists $count $key] ? [dict get $count $key] : 0}]
   puts [format "%-24s %-9s %9s %10s %8d" $role $clock [ns $wns] [ns $tns] $failing]
 }
+# Write the failing paths in full, their clocks expanded, beside the log
+set paths_file $out/failing_paths_$corner.rpt
+with_output_to_variable failing_paths {
+  report_checks -path_delay min_max -slack_max 0.0 -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 3
+}
+set paths_channel [open $paths_file w]
+puts $paths_channel $failing_paths
+close $paths_channel
+puts "flat: failing paths at $corner in $paths_file"
+
 foreach role {setup hold recovery removal} {
   set keys [lsearch -all -inline -index 0 [dict keys $worst] "$role*"]
   set keys [concat $keys [lsearch -all -inline -index 0 [dict keys $worst] "output $role*"]]
