@@ -6,6 +6,10 @@ set ::clock_tree_built 1
 load_top_stage $::env(TOP_INPUT_DB)
 source $::env(PROJECT_ROOT)/flow/common/routing.tcl
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+# The stage's name, 5_eco or 5_eco2, heads its reports: the second round
+# runs this script again on the first round's database
+set ::stem [lindex [split [file tail $::env(TOP_OUTPUT_DB)] .] 0]
 file mkdir $build/reports
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
@@ -59,7 +63,7 @@ proc annotate_parasitics {stem} {
 
 # Write slack per clock, the worst paths and the electrical misses
 proc report_eco {stage} {
-  set reports $::build/reports/5_eco
+  set reports $::build/reports/$::stem
   report_clock_slack ${reports}_clocks_$stage.txt
   set paths ${reports}_paths_$stage.txt
   file delete $paths
@@ -108,7 +112,7 @@ proc net_pins {} {
 
 # Time the routed database as sign-off does
 puts "ECO: extracting [$block getName] before repair"
-annotate_parasitics $build/5_eco
+annotate_parasitics $build/$::stem
 end_step extraction
 report_eco before
 end_step "report before"
@@ -185,20 +189,341 @@ while {1} {
 puts "ECO: [llength $removed] delay cells removed"
 end_step "delay cells"
 
+# Move the logic cells that the placement stage's legalizer put in the
+# plain channels between the partitions (24 cells of u_apb_regs after the
+# second pass, which piled up at the east edge of the partitions before the
+# channels were opened) to that edge, level with where they were. The
+# channels are blocked for the legalization below, so that they keep only
+# wires and repeaters.
+set halo_dbu [expr {round($partition_halo * $dbu)}]
+set partition_boxes [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} \
+  [lmap inst [find_macros $partition] { $inst getBBox }]]
+set east_edge [expr {[tcl::mathfunc::max {*}[lmap box $partition_boxes { $box xMax }]] + $halo_dbu}]
+set plain_channels {}
+foreach below [lrange $partition_boxes 0 end-1] above [lrange $partition_boxes 1 end] {
+  lappend plain_channels [list [expr {max([$below xMin], [$above xMin])}] [$below yMax] \
+    [expr {min([$below xMax], [$above xMax])}] [$above yMin]]
+}
+set channel_moves {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(buf_|inv_|dlygate|antennanp|fill_|decap_)} $master]} continue
+  set box [$inst getBBox]
+  foreach channel $plain_channels {
+    lassign $channel x1 y1 x2 y2
+    if {[$box xMin] >= $x2 || [$box xMax] <= $x1 || [$box yMin] >= $y2 || [$box yMax] <= $y1} continue
+    $inst setLocation $east_edge [$box yMin]
+    lappend channel_moves [$inst getName]
+    puts "ECO: [$inst getName] ($master) moved out of the channel at y [expr {double($y1) / $dbu}] um"
+    break
+  }
+}
+puts "ECO: [llength $channel_moves] logic cells moved out of the plain channels"
+end_step "channel cells"
+
+# Take out the latency balancer's delay buffers above the top's latest
+# clock sinks. The tree stage balanced the gated core_clk branches of the
+# solver against the partitions' internal latency and overshot: after the
+# second pass the top's core_clk registers were clocked from 2.24 to
+# 3.17 ns at the slow corner, and the partitions' from 2.56 to 2.81 ns,
+# against an insertion target of 2.7 ns and a skew target of 0.5 ns. A
+# buffer goes when every sink below it is clocked later than the upper
+# bound and none falls below the clock's earliest sink once its delay is
+# gone, the latest first. Each removal is timed, and undone if it makes the
+# worst or total setup slack worse (below zero) or brings hold under
+# 0.03 ns. A partition clock pin counts with the internal latency that the
+# partition's slow timing view gives. A buffer that drives a partition or a
+# memory directly stays: with that pin moved, and even once moved back,
+# the timer lost the partition's clock (setup -5.7 ns on the routed top).
+set clock_insertion_bound 2.65
+set clock_skew_bound 0.45
+set trim_hold_floor 0.03
+proc internal_latency {lib pin} {
+  set in [open $lib]
+  set text [read $in]
+  close $in
+  set start [string first "pin(\"$pin\")" $text]
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  set body [string range $text $start $end]
+  set found {}
+  foreach type {min max} {
+    set pattern [string map [list TYPE $type] \
+      {positive_unate;\s*timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
+    if {![regexp $pattern $body -> value]} {
+      error "no $type clock tree path on $pin in $lib"
+    }
+    lappend found $value
+  }
+  return $found
+}
+
+# Return the register clock pins and partition clock pins below a tree net,
+# through buffers, inverters and clock gates, each with the internal latency
+# after it. Memories are left out, as the skew and insertion targets count
+# registers.
+proc clock_sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    if {[$master isBlock]} {
+      if {$name eq $::partition} {
+        lappend sinks [list $pin {*}[internal_latency $::env(CHAN_SLOW_LIB) [[$iterm getMTerm] getName]]]
+      }
+    } elseif {[regexp {^sg13g2_(buf_|inv_)} $name]} {
+      set output [[$inst findITerm [expr {[string match sg13g2_inv_* $name] ? "Y" : "X"}]] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[clock_sinks_below $output]
+      }
+    } elseif {[regexp {^sg13g2_s?lgcp} $name]} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[clock_sinks_below $output]
+      }
+    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks [list $pin 0.0 0.0]
+    }
+  }
+  return $sinks
+}
+
+# Return the earliest and latest slow arrival over sinks, internal latency
+# included, and the pins that have them
+proc sink_window {sinks} {
+  set early 1e9
+  set late -1e9
+  set early_pin ""
+  set late_pin ""
+  foreach sink $sinks {
+    lassign $sink pin inside_min inside_max
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e3} continue
+    if {$arrival + $inside_min < $early} {
+      set early [expr {$arrival + $inside_min}]
+      set early_pin $pin
+    }
+    if {$arrival + $inside_max > $late} {
+      set late [expr {$arrival + $inside_max}]
+      set late_pin $pin
+    }
+  }
+  return [list $early $late $early_pin $late_pin]
+}
+
+# Move every load of one net but the given instance to another, and return
+# the moved pins, so that a trial can be undone
+proc move_loads {from to skip} {
+  set moved {}
+  foreach iterm [$from getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $skip} continue
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$load findITerm $pin] connect $to
+    lappend moved $load $pin
+  }
+  return $moved
+}
+
+# Return the worst setup slack, the total negative setup slack and the
+# worst hold slack, in ns
+proc timing_state {} {
+  return [list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+}
+
+set trimmed 0
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match *delaybuf_*_$clock [$inst getName]]} {
+      lappend buffers $inst [clock_sinks_below [[$inst findITerm X] getNet]]
+    }
+  }
+  if {![llength $buffers]} continue
+  set port [$block findBTerm $clock]
+  if {$port eq "NULL"} continue
+  set all_sinks [clock_sinks_below [$port getNet]]
+  lassign [sink_window $all_sinks] early late early_pin late_pin
+  set upper [expr {min($clock_insertion_bound, $early + $clock_skew_bound)}]
+  puts [format "ECO: %s sinks clocked from %.3f (%s) to %.3f ns (%s) at slow before the trim, upper bound %.3f ns" \
+    $clock $early $early_pin $late $late_pin $upper]
+  while {1} {
+    set best ""
+    set best_late $upper
+    dict for {inst sinks} $buffers {
+      set input_net [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm X] getNet]
+      if {[llength [$input_net getITerms]] + [llength [$output_net getITerms]] - 3 > 8} continue
+      if {[llength [lmap iterm [$output_net getITerms] { expr {[[[$iterm getInst] getMaster] isBlock] ? 1 : [continue]} }]]} continue
+      lassign [sink_window $sinks] below_early below_late
+      if {$below_late <= $best_late} continue
+      set delay [expr {[get_property [get_pins [$inst getName]/X] arrival_max_rise] - \
+        [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+      if {$below_early - $delay < $early} continue
+      set best $inst
+      set best_late $below_late
+    }
+    if {$best eq ""} break
+    set name [$best getName]
+    dict unset buffers $best
+
+    # Try the bypass, and keep it only if setup gets no worse than it was
+    # or than zero, and hold keeps its margin
+    lassign [timing_state] setup_before tns_before hold_before
+    set input_net [[$best findITerm A] getNet]
+    set output_net [[$best findITerm X] getNet]
+    set moved [move_loads $output_net $input_net $best]
+    lassign [timing_state] setup_after tns_after hold_after
+    if {$setup_after < min($setup_before, 0.0) - 1e-4 || $tns_after < $tns_before - 1e-4 ||
+        $hold_after < min($hold_before, $trim_hold_floor) - 1e-4} {
+      foreach {load pin} $moved {
+        [$load findITerm $pin] disconnect
+        [$load findITerm $pin] connect $output_net
+      }
+      puts [format "ECO: kept %s, as its removal gave setup %.3f ns (TNS %.3f) and hold %.3f ns" \
+        $name $setup_after $tns_after $hold_after]
+      continue
+    }
+    odb::dbInst_destroy $best
+    odb::dbNet_destroy $output_net
+    incr trimmed
+    puts [format "ECO: removed %s, its sinks clocked until %.3f ns; setup %.3f ns (TNS %.3f), hold %.3f ns" \
+      $name $best_late $setup_after $tns_after $hold_after]
+  }
+  lassign [sink_window $all_sinks] early late early_pin late_pin
+  puts [format "ECO: %s sinks clocked from %.3f (%s) to %.3f ns (%s) at slow after the trim" \
+    $clock $early $early_pin $late $late_pin]
+}
+puts "ECO: $trimmed delay buffers taken out of the clock trees"
+end_step "clock trim"
+
+# Hang each register clock pin that an upper level of the tree drives over a
+# wire longer than 300 um on the nearest leaf buffer below the same driver,
+# if that lies within half the distance. Such a pin
+# (u_solver/u_engine/px_sum[8][14] after the second pass) sat 975 um from
+# its driver with a slew of 225 ps at the typical corner, over the clock pin
+# limit of 150 ps. The leaf adds one buffer's delay and takes the long wire's
+# off, so the pin's arrival stays within a few picoseconds.
+set clock_wire_limit 300
+set moved_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaves {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match clkbuf_leaf_* [$load getName]]} {
+      lappend leaves $load
+    } elseif {[string match sg13g2_*df* [[$load getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $leaves] || ![llength $sinks]} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    set length [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+    if {$length <= $clock_wire_limit} continue
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves {
+      set leaf_net [[$leaf findITerm X] getNet]
+      if {[llength [$leaf_net getITerms]] > 8} continue
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
+    if {$best eq "" || $best_distance > $length * $dbu / 2} {
+      puts [format "ECO: clock pin %s/%s left on %s (%.0f um away): no leaf buffer below with room within half that" \
+        [[$sink getInst] getName] [[$sink getMTerm] getName] [$net getName] $length]
+      continue
+    }
+    $sink disconnect
+    $sink connect $best
+    incr moved_sinks
+    puts [format "ECO: clock pin %s/%s moved from %s (%.0f um away) to %s (%.0f um away)" \
+      [[$sink getInst] getName] [[$sink getMTerm] getName] [$net getName] $length \
+      [$best getName] [expr {double($best_distance) / $dbu}]]
+  }
+}
+puts "ECO: $moved_sinks clock pins moved to leaf buffers"
+end_step "clock pins"
+
+# Size up the top's buffers that drive a partition input with a slow edge
+# on a path with less than 0.3 ns of setup slack by the views.
+# The partition's timing view reads a setup time at the pin that holds for
+# a sharp edge; flat timing of the second pass found u_chan3's and
+# u_chan0's rd_rec_ready, driven by a two-drive buffer over 0.21 pF with a
+# 0.67 ns slew, 0.38 ns short where the views gave +0.02 ns, as the
+# partition's own input buffer then drives its long enable net slowly.
+set slow_edge 0.4
+set input_slack 0.3
+set sized_inputs 0
+foreach inst [find_macros $partition] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {![regexp {^sg13g2_buf_(1|2|4)$} [[$driver_inst getMaster] getName]]} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slew] || $slew <= $slow_edge} continue
+    if {![string is double -strict $slack] || $slack >= $input_slack} continue
+    set old [[$driver_inst getMaster] getName]
+    $driver_inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    incr sized_inputs
+    puts [format "ECO: %s (%s to sg13g2_buf_8) drives %s/%s, slew %.3f ns and slack %.3f ns at slow" \
+      [$driver_inst getName] $old [$inst getName] [[$iterm getMTerm] getName] $slew $slack]
+  }
+}
+puts "ECO: $sized_inputs drivers of partition inputs sized up"
+end_step "partition inputs"
+
+# Size and swap on the paths that still miss setup, then mend the hold
+# that this costs, keeping setup. Gate cloning is left out, since a clone's
+# inputs would load nets that are routed already, and so are buffer removal,
+# which crashed here (Resizer::stitchTrees) after the edits above, and
+# buffering, which stopped on nets whose routes the edits changed (RSZ-0074).
+# Hold takes 0.05 ns: the first run of this stage read hold 0.036 ns worse
+# once its new cells were routed (+0.020 ns before, -0.016 ns after).
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
+end_step "setup repair"
+repair_timing -hold -hold_margin 0.05 -verbose
+end_step "hold repair"
+report_eco repaired
+end_step "report repaired"
+
 # Lock every cell that the repair left as it was, so that the legalizer
-# moves only new and resized cells
+# moves only new and resized cells and those taken out of the channels, and
+# block the plain channels meanwhile
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
-  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+  if {[dict get $masters_before $name] ne [[$inst getMaster] getName] || $name in $channel_moves} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+set channel_blockages [lmap channel $plain_channels { odb::dbBlockage_create $block {*}$channel }]
 join_fences
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
 }
 check_placement -verbose
 end_step "detailed placement"
@@ -217,7 +542,7 @@ dict for {name terms} [net_pins] {
 set cells_after [count_cells]
 puts "ECO: [expr {$cells_after - $cells_before}] cells added ($cells_before to $cells_after),\
   [llength $locked] left in place, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${::stem}_congestion.rpt
 end_step "global route"
 
 # Fill the rows before detailed routing, so that the router sees the fill
@@ -226,7 +551,7 @@ global_connect
 end_step fill
 
 # Route in detail, then repair what antennas are left and route again
-set drc_report $build/reports/5_eco_drc.rpt
+set drc_report $build/reports/${::stem}_drc.rpt
 set route_args [list -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 end_step "detailed route"
@@ -242,7 +567,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   detailed_route {*}$route_args
   end_step "antenna round $round"
 }
-check_antennas -report_file $build/reports/5_eco_antennas.rpt
+check_antennas -report_file $build/reports/${::stem}_antennas.rpt
 if {![design_is_routed]} {
   error "the top has unrouted nets after the repair"
 }
@@ -256,7 +581,7 @@ puts "ECO: detailed route left $markers markers in $drc_report"
 
 # Time the repaired database as before
 puts "ECO: extracting [$block getName] after repair"
-annotate_parasitics $build/5_eco
+annotate_parasitics $build/$::stem
 end_step "extraction after"
 report_eco after
 end_step "report after"

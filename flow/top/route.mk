@@ -18,7 +18,7 @@ $(TOP_BUILD)/stamp/4_cts: $(TOP_BUILD)/4_place.odb $(CHAN_LEF) $(CHAN_SLOW_LIB) 
 	@flow/common/stamp.sh $@ $(filter-out top-force,$^) -- SCAN=$(SCAN)
 $(TOP_BUILD)/stamp/5_route: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_SCRIPTS) top-force
 	$(top_stamp)
-$(TOP_BUILD)/stamp/6_final: $(TOP_BUILD)/5_eco.odb $(TOP_FLOW)/finish.tcl $(TOP_SCRIPTS) top-force
+$(TOP_BUILD)/stamp/6_final: $(TOP_BUILD)/5_eco2.odb $(TOP_FLOW)/finish.tcl $(TOP_SCRIPTS) top-force
 	$(top_stamp)
 $(TOP_BUILD)/stamp/7_views: $(TOP_BUILD)/6_final.odb $(CHAN_VIEW_DIR)/mpla_chan_typ.lib \
   $(TOP_FLOW)/handoff_views.tcl $(TOP_SCRIPTS) top-force
@@ -31,7 +31,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamp/4_cts
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamp/5_route
 	$(call top_stage,route,5_route,4_cts)
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamp/6_final
-	$(call top_stage,finish,6_final,5_eco)
+	$(call top_stage,finish,6_final,5_eco2)
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
 
 # Stream the final layout with the kit's layer map, the cells', memories'
