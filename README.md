@@ -10,30 +10,33 @@ the result stream and the four channel clock and reset controllers. The
 channel is one hardened partition, `mpla_chan`, placed four times in the top,
 `mpla_top`.
 
-![The top, routed: four partitions along the west edge, solver and SRAMs in the east](runs/images/r07_mpla_top_final.png)
+![The top, routed: four partitions along the west edge, solver and SRAMs in the east](runs/images/r08_mpla_top_final.png)
 
-**Status: not signed off.** The RTL, the reference model and the self-checking
-testbench are complete at full size. The partition, `mpla_chan`, is routed to
-GDS and signed off: `signoff run signoff/mpla_chan.toml` ends `SIGNOFF PASS`
-on commit `3a9d325` (runs/r05). The top, `mpla_top`, is routed to GDS with
-scan, its clock tree and an ECO on the routed database, on the flow of
-commits `95ed977` and `6a8f2b5` (runs/r07), with the coefficient and
-scratch SRAMs turned (design review row R11). Its sign-off misses setup by
-0.056 ns on four `core_clk` endpoints and clock pin slew on one pin, and
-its DRC run on the final layout had not ended when these figures were
-written. Each open item stands with its figure in `signoff/pending`. The
-design as a whole is not signed off.
+**Status: both levels end `SIGNOFF PASS`; project checks still open.** The
+RTL, the reference model and the self-checking testbench are complete at
+full size. The partition, `mpla_chan`, is routed to GDS and signed off:
+`signoff run signoff/mpla_chan.toml` ends `SIGNOFF PASS` on commit `3a9d325`
+(runs/r05). The top, `mpla_top`, is routed to GDS with scan, its clock tree
+and two rounds of an ECO stage on the routed database, on the flow of commit
+`eb53bc2`, and `signoff run signoff/mpla_top.toml` ends `SIGNOFF PASS` on
+that layout, with `signoff/pending` empty (runs/r08). The project's own
+checks still miss three targets: `core_clk` skew and insertion across both
+levels and two flat setup endpoints (below, and under "What is open"). The
+locked `cells` figure is twice the specification's estimate, so the `size`
+check passes against a bar that the specification does not give (listed
+under "What is open"). Neither level has yet been rebuilt from an empty
+build folder by `make signoff`.
 
 **RTL freeze** is declared at commit `8161a64`, the last change to `rtl/`.
-Neither full pass called for an RTL change: their misses were traced to the
-top's placement and routing (runs/r06, runs/r07). A later RTL change needs a reason
+None of the three full passes called for an RTL change: their misses were
+traced to the top's placement, clock tree and routing (runs/r06 to r08). A later RTL change needs a reason
 from a report, a review finding or a failing test.
 
 ## Targets and measured results
 
 The bench, coverage, mutant and synthesis figures come from the CI run of
 commit `67586ae` (`make ci`, 8 passed, 0 failed, 15 minutes), repeated on clean
-clones of commits `39fd2a7`, `57ed3e1`, `95ed977` and `ad35be3` with the same result. The physical figures
+clones of commits `39fd2a7`, `57ed3e1`, `95ed977`, `ad35be3` and `eb53bc2` with the same result. The physical figures
 come from the runs named in the table and in runs/, each with its commit. "Bench" rows are
 from `signoff run signoff/mpla_top.toml --only design,bench`.
 
@@ -59,58 +62,56 @@ from `signoff run signoff/mpla_top.toml --only design,bench`.
 | Top setup at global route, slow corner, ideal clocks | within 5% of each period | `core_clk` -0.043 ns, `ch*_clk` -0.18 ns (sample bus, ideal clocks), `pclk` +0.47 ns | runs/r04, commit `221286e` |
 | Top global-route overflow, memory pins (R9, R11) | 0, every pin routes | 0; 188 of 188 and 186 of 186 pins, SRAMs turned R270 | runs/r04 |
 | Utilization, top, placed | 56% | 53.2% | runs/r04 |
-| Top sign-off | `SIGNOFF PASS` | not yet: slack and clocks open, record, drc without a verdict (in `signoff/pending`) | runs/r07 |
-| Top setup slack, slow corner, routed | >= 0 | -0.056 ns, 4 `core_clk` endpoints (-1.571 ns in r06); every other clock met | sign-off, runs/r07 |
-| Top hold slack, fast corner, routed | >= 0 | +0.0003 ns (-0.040 ns in r06) | sign-off, runs/r07 |
-| Top clock pin slew, typical | 150 ps | 224.7 ps on 1 pin (343 ps on 56 pins in r06) | sign-off, runs/r07 |
-| Top electrical limits, scan port budgets | pass | pass | sign-off, runs/r07 |
-| Top routing DRC (router), antennas | 0 | 0, 0 | flow, runs/r07 |
-| Top IR drop, LVS | 1.5%, clean | IR pass on the layout before the ECO (0.163% in r06); LVS clean on the final layout | sign-off, runs/r07 |
-| Sample bus capture (R7), channel reset (R8), flat | >= 0 | setup +0.956 ns, hold +3.32 ns; recovery +4.26 ns, removal +0.63 ns (worst of both corners) | `make check-flat-timing`, runs/r07 |
-| Flat setup across both levels, slow | >= 0 | -0.384 ns `core_clk`, -0.021 to -0.310 ns on one endpoint each of `ch1_clk` to `ch3_clk` (misses) | `make check-flat-timing`, runs/r07 |
-| Clock skew across both levels, slow | 0.5 ns | ch*_clk 0.317 to 0.320 ns, pclk 0.237 ns, core_clk 0.927 ns (miss) | `make check-flat-timing`, runs/r07 |
-| Clock insertion, top pin to channel flops, slow | 4.6 ns | 2.62 to 2.81 ns | `make check-flat-timing`, runs/r07 |
-| Clock insertion within the top, slow | 2.7 ns | ch*_clk 2.46 to 2.48 ns, pclk 1.55 ns, core_clk 3.17 ns (miss) | `make check-flat-timing`, runs/r07 |
-| Scan shift, every chain of both levels | every bit | 2 partition chains, 6 top chains, every bit as shifted in | `make check-scan`, runs/r07 |
-| Utilization, top, final | 56% | 61.3% | `make check-layout`, runs/r07 |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks, `signoff/pending` empty | runs/r08, flow of commit `eb53bc2` |
+| Top setup slack, slow corner, routed | >= 0 | +0.0216 ns (-0.056 ns in r07, -1.571 ns in r06) | sign-off, runs/r08 |
+| Top hold slack, fast corner, routed | >= 0 | +0.0127 ns (+0.0003 ns in r07) | sign-off, runs/r08 |
+| Top clock pin slew, typical | 150 ps | 113.6 ps (224.7 ps on 1 pin in r07) | sign-off, runs/r08 |
+| Top electrical limits, scan port budgets | pass | pass | sign-off, runs/r08 |
+| Top DRC (decks), router markers, antennas | 0 | 0 of 862 rules (density not checked), 0, 0 | sign-off and flow, runs/r08 |
+| Top IR drop, LVS | 1.5%, clean | 0.163% (VSS), clean | sign-off, runs/r08 |
+| Top power, workload, typical | (figure) | 74.57 mW | sign-off, runs/r08 |
+| Sample bus capture (R7), channel reset (R8), flat | >= 0 | pass at both corners | `make check-flat-timing`, runs/r08 |
+| Flat setup across both levels, slow | >= 0 | -0.050 ns and -0.032 ns, 2 `core_clk` endpoints (miss; 6 endpoints, -0.384 ns in r07) | `make check-flat-timing`, runs/r08 |
+| Flat hold, recovery, removal, both corners | >= 0 | pass | `make check-flat-timing`, runs/r08 |
+| Clock skew across both levels, slow | 0.5 ns | ch*_clk 0.317 to 0.320 ns, pclk 0.237 ns, core_clk 0.814 ns (miss; 0.927 ns in r07) | `make check-flat-timing`, runs/r08 |
+| Clock insertion, top pin to channel flops, slow | 4.6 ns | 2.62 to 2.78 ns | `make check-flat-timing`, runs/r08 |
+| Clock insertion within the top, slow | 2.7 ns | ch*_clk 2.46 to 2.48 ns, pclk 1.54 ns, core_clk 2.95 ns (miss; 3.17 ns in r07) | `make check-flat-timing`, runs/r08 |
+| Scan shift, every chain of both levels | every bit | 2 partition chains, 6 top chains, every bit as shifted in | `make check-scan`, runs/r08 |
+| Plain channels, top | at most 25 um, wires and repeaters only | 22.68 um, 0 logic cells (24 in r07) | `make check-layout`, runs/r08 |
+| Utilization, top, final | 56% | 61.2% | `make check-layout`, runs/r08 |
 
 Fit figures rest on the SRAMs' kit views; SRAM timing is the kit's Liberty at
 each corner.
 
 ## What is open
 
-- Top sign-off: every row of `signoff/pending`. Four `core_clk` endpoints
-  in the solver's multiplier miss setup by up to 0.056 ns, with no hold
-  delay cell left on their paths for the ECO stage to take out, and one
-  solver clock pin has a slew of 224.7 ps. The top's sign-off was run in
-  parts. On the final layout, parasitics, corners, constrained, exceptions,
-  electrical, sdc, antenna, routing and LVS passed (electrical and sdc
-  failed only on their pending rows, now removed), and the DRC decks were
-  still running when these figures were written. Placement, grid, macros,
-  power, IR, gatesim, equivalence, structure, crossings and levels passed
-  in a run that began on the routed layout before the ECO stage replaced it
-  (8 cells and 8 nets changed), so they are to be repeated on the final
-  one. Lock, design, bench, coverage and mutants pass in CI.
-- The plain channels still hold 9, 13 and 2 logic cells of `u_apb_regs`
-  (48, 30 and 17 in r06), put there by a legalization after placement.
-- `core_clk` misses the skew target across both levels (0.927 ns) and the
-  insertion target within the top (3.17 ns). Flat timing also finds six
-  setup misses that the top's run, which reads the partition by its timing
-  views, does not see (runs/r07). They were not traced yet.
+- `core_clk` misses the skew target across both levels (0.814 ns at the
+  slow corner, target 0.5 ns) and the insertion target within the top
+  (2.95 ns, target 2.7 ns). The tree stage's latency balancer put up to 14
+  delay buffers ahead of the solver's clock gates; the ECO stage took 33 of
+  them out, and each remaining one it tried cost setup or hold (runs/r08).
+  The fix belongs in the tree stage.
+- Flat timing finds two `core_clk` setup misses that the top's sign-off,
+  which reads the partition by its timing views, does not: -0.050 ns on a
+  solver path inside the top (sign-off reads +0.022 ns there, from its own
+  extraction) and -0.032 ns from `u_chan2`'s readout through `u_readout`
+  into its clock gate enable.
+- The placement stage still legalizes a column of cells into the plain
+  channels; the ECO stage moves them out (24 cells) before the final
+  layout, which `make check-layout` finds clean.
 - In scan chains 0 to 3 one falling-edge register of the partition's own
   chain follows a rising-edge register, so it repeats the previous bit and
   holds none of its own (2,284 registers shift in 2,283 cycles in the
   partition alone). The chains shift, but that register is not tested on
   its own. Moving the partition's chain ahead of the controller's registers
   did not change it. The fix is in the partition's chain order.
-- Utilization is 69.7% in the partition and 61.3% at the top after routing,
+- Utilization is 69.7% in the partition and 61.2% at the top after routing,
   against the specification's 56%. Scan, the clock trees, repair buffers
   and antenna diodes add the difference.
-- The `record` check of the top fails until its run passes and its figures
-  are written to `runs/signoff.csv`.
 - Neither level has been rebuilt from an empty build folder with
-  `make signoff` yet. The top's flow from floorplan to its views takes
-  about 95 minutes on eight threads (runs/r07).
+  `make signoff` yet. The top's flow from floorplan to GDS takes about two
+  hours on eight threads (runs/r07, runs/r08), and its sign-off an hour on
+  twelve.
 - `scripts/check_frontends.sh` proves that Yosys's own reader and
   `read_slang` elaborate the partition alike. For the whole top the proof is
   undecided, because the two readers name the solver's array registers
@@ -128,8 +129,12 @@ each corner.
   estimate, and the top synthesizes to 37,975 cells (2.5 times the
   estimate). The fit then takes 1.5 times as long, because the intake's divisions
   and the reciprocal do not scale with the multipliers.
-- The locked `cells` figure of both levels is 30,000, twice the
-  specification's estimate of 15,000 cells for each level.
+- Pending against the requirements: the locked `cells` figure of both
+  levels is 30,000, twice the specification's estimate of 15,000 cells for
+  each level. The `size` check allows 1.5 times that figure, so the top's
+  37,969 synthesized cells pass it; against the specification's estimate
+  they would not. The item cannot stand in `signoff/pending`, since the
+  command fails a row under a check that passes, so it is listed here.
 
 ## Layout of the repository
 
