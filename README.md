@@ -16,7 +16,8 @@ channel is one hardened partition, `mpla_chan`, placed four times in the top,
 RTL, the reference model and the self-checking testbench are complete at
 full size. The partition, `mpla_chan`, is routed to GDS and signed off:
 `signoff run signoff/mpla_chan.toml` ends `SIGNOFF PASS` on commit `3a9d325`
-(runs/r05). The top, `mpla_top`, is routed to GDS with scan, its clock tree
+(runs/r05), and again on commit `8824c9c` on the same layout, its figures
+within 2% of `runs/signoff.csv`. The top, `mpla_top`, is routed to GDS with scan, its clock tree
 and two rounds of an ECO stage on the routed database, on the flow of commit
 `eb53bc2`, and `signoff run signoff/mpla_top.toml` ends `SIGNOFF PASS` on
 that layout, with `signoff/pending` empty (runs/r08). The project's own
@@ -36,7 +37,7 @@ from a report, a review finding or a failing test.
 
 The bench, coverage, mutant and synthesis figures come from the CI run of
 commit `67586ae` (`make ci`, 8 passed, 0 failed, 15 minutes), repeated on clean
-clones of commits `39fd2a7`, `57ed3e1`, `95ed977`, `ad35be3` and `eb53bc2` with the same result. The physical figures
+clones of commits `39fd2a7`, `57ed3e1`, `95ed977`, `ad35be3`, `eb53bc2` and `8824c9c` with the same result. The physical figures
 come from the runs named in the table and in runs/, each with its commit. "Bench" rows are
 from `signoff run signoff/mpla_top.toml --only design,bench`.
 
