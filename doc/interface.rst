@@ -72,10 +72,12 @@ Reset          Minimum length                   What it resets
 The lengths above are the shortest pulses that the design handles. Every
 half of a crossing that the other reset clears is held in its cleared state
 until the other side is up again, by a "link up" flag that each side drives
-low while it is in reset. A side raises its flag only after its peer has shown
-that it saw the flag low (the peer's own flag, or for the channel side the
-peer's cleared read pointer and command toggle), and then four of its own
-cycles later. The flag crosses through a two-stage synchronizer, while the
+low while it is in reset. In the pattern FIFO and the register bridge a side
+raises its flag four of its own cycles after its peer has acknowledged seeing
+it low. In a partition's readout crossing the core side raises its flag four
+cycles after its reset, and the channel side four or more cycles after its
+own, once it sees the core side's flag up and its read pointer and command
+toggle cleared. The flag crosses through a two-stage synchronizer, while the
 FIFO pointers cross through four stages, so a side always sees its peer go
 down before it can see a pointer jump. A side that sees its peer down clears
 itself synchronously, on its own clock.
@@ -86,9 +88,10 @@ What a reset of one domain alone does:
   internal reset is released, two ``pclk`` cycles after ``presetn`` rises.
   Registers return to their reset values, every channel is commanded to stop
   and its bins are cleared. A readout or fit of a channel that is reset in the
-  middle is dropped (see `Aborted packets`_). Pattern words queued for the
-  predictor are discarded. A prediction that is still waiting for its words is
-  dropped. A prediction that has started runs to its end.
+  middle is dropped (see the aborted packets under `Result stream`_). Pattern
+  words queued for the predictor are discarded. A prediction that is still
+  waiting for its words is dropped. A prediction that has started runs to its
+  end.
 * ``core_rst_n`` alone. The result stream stops at once and ``res_tvalid`` is
   low until the reset is released. A packet being sent is cut short, so the
   receiver must be reset together with the core side. Fits are aborted and
@@ -186,38 +189,38 @@ read data zero, and change nothing. The pclk-side registers answer with
 
 Channel N (0 to 3) has its registers at 0x100 + N x 0x20.
 
-============ =========== ====== ======== =============================================
-Address      Name        Access Reset    Fields
-============ =========== ====== ======== =============================================
+============ =========== ====== ========== =============================================
+Address      Name        Access Reset      Fields
+============ =========== ====== ========== =============================================
 0x000        ID          RO     0x504C4101 Identification
-0x004        CORE_STAT   RO     0        [0] solver busy, [1] last fit aborted,
-             (core)                      [2] predictor busy, [3] readout busy,
-                                         [4] a packet was aborted since the last read
-                                         (cleared by the read)
-0x008        FIT_VALID   RO     0        Bit 8c+p: coefficient set of channel c,
-             (core)                      phase p is valid
-0x00C        FIT_CYCLES  RO     0        core_clk cycles of the last completed fit,
-             (core)                      from its first record to its last
-                                         coefficient write
-0x010        PRED_CTRL   WO     -        [1:0] channel, [4:2] phase, [13:5] length
-             (core)                      minus one (1 to 512 pattern bits)
-0x014        PRED_DATA   WO     -        32 pattern bits, bit 0 first
-0x018        PRED_STAT   RO     0        [4:0] words queued in the pattern FIFO
-                                         (0 to 16), [5] FIFO up
-0x100+32N    CH_CMD      RW     0        [1:0] command (STOP 0, RUN 1, HOLD 2)
-0x104+32N    CH_STATUS   RO     0        [1:0] state reported by the controller
-                                         (0 stopped, 1 run, 2 hold, 3 in transition),
-                                         [3:2] the command that the controller last
-                                         accepted, [4] saturation flag,
-                                         [5] pattern locked (a marked beat was
-                                         accumulated since ``run`` last rose)
-0x108+32N    CH_STEP     RW     1        [22:0] step
-0x10C+32N    CH_OFFSET   RW     0        [22:0] offset
-0x110+32N    CH_READ     WO     -        [2:0] phase, [3] all phases; readout to
-             (core)                      the result stream
-0x114+32N    CH_FIT      WO     -        [2:0] phase; fit this channel and phase
+0x004        CORE_STAT   RO     0          [0] solver busy, [1] last fit aborted,
+             (core)                        [2] predictor busy, [3] readout busy,
+                                           [4] a packet was aborted since the last read
+                                           (cleared by the read)
+0x008        FIT_VALID   RO     0          Bit 8c+p: coefficient set of channel c,
+             (core)                        phase p is valid
+0x00C        FIT_CYCLES  RO     0          core_clk cycles of the last completed fit,
+             (core)                        from its first record to its last
+                                           coefficient write
+0x010        PRED_CTRL   WO     -          [1:0] channel, [4:2] phase, [13:5] length
+             (core)                        minus one (1 to 512 pattern bits)
+0x014        PRED_DATA   WO     -          32 pattern bits, bit 0 first
+0x018        PRED_STAT   RO     0          [4:0] words queued in the pattern FIFO
+                                           (0 to 16), [5] FIFO up
+0x100+32N    CH_CMD      RW     0          [1:0] command (STOP 0, RUN 1, HOLD 2)
+0x104+32N    CH_STATUS   RO     0          [1:0] state reported by the controller
+                                           (0 stopped, 1 run, 2 hold, 3 in transition),
+                                           [3:2] the command that the controller last
+                                           accepted, [4] saturation flag,
+                                           [5] pattern locked (a marked beat was
+                                           accumulated since ``run`` last rose)
+0x108+32N    CH_STEP     RW     1          [22:0] step
+0x10C+32N    CH_OFFSET   RW     0          [22:0] offset
+0x110+32N    CH_READ     WO     -          [2:0] phase, [3] all phases; readout to
+             (core)                        the result stream
+0x114+32N    CH_FIT      WO     -          [2:0] phase; fit this channel and phase
              (core)
-============ =========== ====== ======== =============================================
+============ =========== ====== ========== =============================================
 
 Refused writes. A refused write completes with ``apb_pslverr`` high and has
 no effect.
@@ -229,27 +232,19 @@ no effect.
   command write never satisfies the guard. A write of
   ``CH_STEP`` with value 0 or at least M, or of ``CH_OFFSET`` with a value of
   at least M, is refused.
-* ``CH_READ`` and ``CH_FIT`` are accepted only if ``CH_CMD`` holds HOLD and
-  ``CH_STATUS`` reports state hold with accepted command HOLD, and the core
-  side is idle: no readout or fit is open, and (for ``CH_FIT``) the solver is
-  idle. They are refused while the core side is in reset, and while the
-  channel's readout crossing is not up (``rd_up`` low).
+* ``CH_READ`` and ``CH_FIT`` are accepted only if ``CH_CMD`` holds HOLD,
+  ``CH_STATUS`` reports state hold with accepted command HOLD, and the
+  controller has echoed the count of ``CH_CMD`` writes, as for ``CH_STEP``.
+  The readout unit must also be idle: no readout is being sent and no fit is
+  reading its records, for any channel. ``CH_FIT`` in addition needs the
+  solver idle, which it is not until its fit packet has been sent. Both
+  are refused while the core side is in reset, and while the channel's
+  readout crossing is not up (``rd_up`` low).
 * ``PRED_CTRL`` is refused if the coefficient set of that channel and phase is
   not valid, or the predictor or the solver is busy, or a fit job is open, or
   the core side is in reset.
 * ``PRED_DATA`` is refused if the pattern FIFO holds 16 words or is not up.
 * ``CH_CMD`` with code 3.
-
-Requests that meet. The core side takes one readout or fit at a time. A
-second ``CH_READ`` or ``CH_FIT`` while one is open is refused, whatever the
-channel. A ``PRED_CTRL`` and a ``CH_FIT`` exclude each other through the busy
-rules above, so the coefficient table has one user at a time. Packets of the
-predictor and of readout or fit can be ready together: ``stream_out`` sends
-whole packets one after the other, and their order is free. ``CH_CMD`` is
-always accepted, and the last written command is the one carried out. A RUN
-that reaches a channel while its readout is being sent waits for the readout
-to finish. A readout that reaches a channel after RUN has been applied is
-refused by the partition and ends as an aborted packet.
 
 Result stream
 -------------
@@ -288,15 +283,87 @@ from 0 to 126; an all-phase readout gives phases 0 to 7, 2032 words).
 Fit payload: nine words, the coefficients w0 to w8 as signed Q16.16 numbers
 (see `Fit`_). Prediction payload: one signed Q16.16 value per pattern bit.
 
-Aborted packets. If a readout's channel is reset, or the partition refuses
-the command, after the header has been sent, the remaining payload words are
-sent as 0xFFFFFFFF and ``res_tlast`` closes the packet at its stated length.
-If it happens before the header has entered the readout unit's output
-register, the header is sent with the error bit and length zero. A fit that is aborted (its channel reset or its readout refused)
+Aborted packets. If a readout's channel is reset (its ``rd_up`` falls)
+after the header has entered the readout unit's output register, the
+remaining payload words are sent as 0xFFFFFFFF and ``res_tlast`` closes the
+packet at its stated length. If the channel is reset before that, or the
+partition refuses the command, the header is sent with the error bit and
+length zero. A fit that is aborted (its channel reset or its readout refused)
 sends a type 2 header with the error bit and length zero, sets the "last fit
 aborted" bit and leaves the valid flag clear. ``CORE_STAT[4]`` records an
 aborted packet, including a prediction that was dropped while it waited for
 its pattern words.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register,
+unit or memory. Where it says that the order is free, a testbench must accept
+either order.
+
+=================== ============================== ==============================================
+Resource            Requests that meet             Outcome
+=================== ============================== ==============================================
+Readout unit        ``CH_READ`` or ``CH_FIT``      Refused. The unit takes one job at a time,
+                    while a readout is sent or a   whatever the channel.
+                    fit reads its records
+Solver              ``CH_FIT`` while the solver    Refused. A ``CH_READ`` is accepted then, and
+                    computes or sends a fit        its packet and the fit packet leave in
+                                                   either order.
+Coefficient table   ``PRED_CTRL`` while a fit job  ``PRED_CTRL`` refused.
+                    is open or the solver is busy
+Coefficient table   ``CH_FIT`` while a prediction  Not refused for that. The fit starts once
+                    waits for its words or sends   the predictor has read its nine
+                    its values                     coefficients, and the prediction uses
+                                                   those, even if the fit replaces them
+                                                   before the prediction ends.
+Predictor           ``PRED_CTRL`` while a          Refused.
+                    prediction is open
+Pattern FIFO        ``PRED_DATA`` with 16 words    Refused, the word is not queued.
+                    queued
+Pattern FIFO        ``PRED_DATA`` while a          Accepted while the FIFO has room. The
+                    prediction is open             prediction takes exactly ceil(L/32) words
+                                                   from the head of the FIFO, and later words
+                                                   stay queued for the next one.
+Result stream       Readout, fit and prediction    Every packet leaves whole, one after the
+                    packets ready together         other. The order is free.
+``CH_CMD``          A second command written       The last command written is carried out. A
+                    before the first is carried    STOP overtaken by RUN or HOLD while the
+                    out                            channel still drains leaves the bins as they
+                                                   are. Otherwise the stop runs to its end
+                                                   (bins cleared) and the channel then starts
+                                                   from stopped.
+Channel             RUN written while a readout    RUN waits until the partition has handed
+                    of the channel is open         over its last record. The packet is
+                                                   complete.
+Channel             STOP written while a readout   The stop waits in the same way, then clears
+                    of the channel is open         the bins for about 520 channel cycles and
+                                                   resets the partition. Words of the packet
+                                                   that have not been formed by then are sent
+                                                   as 0xFFFFFFFF, which happens only if the
+                                                   stream stalls that long.
+Channel             An accepted ``CH_READ`` and a  Either reaches the partition first. A
+                    later RUN                      command that arrives first, or in the first
+                                                   cycle of ``run``, gives a complete packet and
+                                                   the run waits for it. A command that
+                                                   arrives later is refused by the partition
+                                                   and gives an error header.
+Channel settings    ``CH_STEP``, ``CH_OFFSET``     Refused until the status reports the
+                    soon after a STOP written to   channel stopped, with that STOP and its
+                    ``CH_CMD``                     count.
+Channel readout     ``CH_READ`` or ``CH_FIT``      Refused until the status reports the
+                    soon after a HOLD written to   channel in hold, with that HOLD and its
+                    ``CH_CMD``                     count.
+``CORE_STAT[4]``    A read and a new abort in the  The flag stays set. The abort is reported by
+                    same ``core_clk`` cycle        the next read, which may report an earlier
+                                                   abort a second time.
+Status registers    A read and a change of the     The read returns the value from before or
+                    value in the same cycle        after the change. The order is free.
+A lane's bank       Hits on one bin in             Every sample counts, whatever the spacing.
+                    consecutive beats
+=================== ============================== ==============================================
+
+Accesses that meet a reset are covered under `Reset`_.
 
 Fit
 ---
@@ -403,7 +470,10 @@ Port                   Dir  Clock      Function
 ``scan_out[1:0]``      out  -          Chain outputs
 ====================== ==== ========== =============================================
 
-A readout command is accepted by the partition only in hold: ``run`` and
-``clear`` low and not pending, the pipeline drained, no readout open. When
-``rd_up`` falls, an open command is dropped: no more records come, and the
-``readout`` unit ends its packet as aborted.
+A readout command is accepted by the partition only while ``rd_up`` is
+high, no readout is open and the channel is in hold: ``run`` and ``clear``
+low in the cycle before and not pending, no clear running and the pipeline
+drained. A command that arrives in the first cycle of ``run`` or ``clear`` is
+taken, and the run or clear waits until the command's records have left the
+FIFO. When ``rd_up`` falls, an open command is dropped: no more records come,
+and the ``readout`` unit ends its packet as aborted.

@@ -4,81 +4,90 @@ Channel reset and clock stop
 Each channel can be stopped and started while the other three keep running.
 A stopped channel has its clock gated off at the root of its partition's tree
 and its partition held in reset, so it draws no dynamic power and carries no
-state that could be wrong when it starts again. This page describes how the
-channel controller ``chan_ctrl`` and the partition ``mpla_chan`` do that, and
-what you must keep when you integrate the block.
+state that could be wrong when it starts again. The channel controller
+``chan_ctrl`` and the partition ``mpla_chan`` do this as follows.
 
 The controller
 --------------
 
 There is one ``chan_ctrl`` per channel at the top. It runs on the ungated
-forwarded clock ``chN_clk`` and holds three things: the clock gate that
-drives the partition's ``ch_clk``, the flop that drives ``ch_rst_n``, and the
-state machine that sequences them. ``presetn`` resets the controller through
-a two-stage synchronizer on ``chN_clk``. After reset the controller runs the
-partition's clock with ``ch_rst_n`` low for four cycles, releases it, clears
-the bins, asserts ``ch_rst_n`` again and gates the clock four cycles later.
-The channel is then stopped.
+clock ``chN_clk`` and holds the clock gate that drives the partition's
+``ch_clk``, the flop that drives ``ch_rst_n``, and the state machine that
+sequences them. ``presetn`` resets it through a two-stage synchronizer on
+``chN_clk``. After reset the controller runs the partition's clock with
+``ch_rst_n`` low for four cycles, releases it, clears the bins, asserts
+``ch_rst_n`` again and gates the clock four cycles later. The channel is then
+stopped.
 
-Commands come from the APB registers on ``pclk``. Each bit of the two-bit
-command passes a two-stage synchronizer, and a new code is accepted only when
-two successive synchronized samples agree, so a code that changes from run to
-hold is never seen as stop. The controller reports its state and the command
-that it accepted back to ``pclk`` in the same way, and the register block
-refuses a configuration write or a readout unless both its own command and
-the reported state agree.
+Commands come from the APB registers as a five-bit word, the two-bit code and
+a three-bit Gray count of ``CH_CMD`` writes. Every bit passes a two-stage
+synchronizer, and a word is taken only when two successive samples agree, so
+a code that changes from run to hold is never seen as stop. The state, the
+command taken, its count and the partition's flags return to ``pclk`` the same
+way. A configuration write or a readout request is refused unless the
+register block's command, the reported state and command and the echoed count
+all agree.
 
 Stopping
 --------
 
-A stop lowers ``run``. The partition takes no beat later than five cycles
-after ``run`` falls at its pins and drains its lane pipelines. When the
-partition reports ``idle`` and not ``busy``, the controller pulses ``clear``,
-and the partition writes zero to all 1024 words of its four banks through
-both ports in 512 cycles. The controller then asserts ``ch_rst_n``, keeps the
-clock running for four cycles so that every synchronous clear inside the
-partition takes effect, and gates the clock.
+A stop from run lowers ``run`` once the partition reports ``busy`` low. The
+partition takes no beat later than five cycles after ``run`` falls at its
+pins and drains its lanes. At least four cycles later, when the partition
+reports ``idle`` and not ``busy``, the controller pulses ``clear``, and the
+partition writes zero to all 1024 words of its four banks through both ports
+in 512 cycles. A stop from hold goes to that clear at once. When the clear is
+done the controller asserts ``ch_rst_n``, keeps the clock running for four
+cycles so that every synchronous clear inside the partition takes effect, and
+gates the clock.
 
-The controller applies ``run``, ``clear`` and the stop only while ``busy`` is
-low. A readout that is open when a stop is commanded therefore finishes first.
-If a readout command and ``run`` or ``clear`` reach the partition in the same
-cycle, the partition keeps ``run`` or ``clear`` pending until the readout has
-finished, and refuses readout commands while either is high or pending.
+Because ``run``, ``clear`` and the stop wait for ``busy`` low, a readout that
+is open when a stop is commanded finishes first. A readout command that
+reaches the partition in the first cycle of ``run`` or ``clear`` is taken, and
+the run or clear waits until its records have left the FIFO. From the next
+cycle on, commands are refused while either is high or pending. A RUN or HOLD
+taken while a stop from run is still draining sends the channel straight back
+to run or hold with its bins kept. After the drain the stop runs to its end.
 
 Starting
 --------
 
-A start enables the clock gate with ``ch_rst_n`` still low, releases
-``ch_rst_n`` after the second gated edge and raises ``run``. The partition
-takes its first beat within seven cycles of the first gated edge. Because the
-pattern phase is unknown after any rise of ``run``, beats are taken in but
-nothing is accumulated until the first beat with the marker set. The same rule
-holds when a channel goes from hold back to run.
+A start opens the clock gate for the edge after the command is taken, with
+``ch_rst_n`` still low. On the second gated edge the controller releases
+``ch_rst_n`` and, for RUN, raises ``run``. The partition takes its first beat
+within seven cycles of the first gated edge. Because the pattern phase is
+unknown after any rise of ``run``, from stopped or from hold, beats are taken
+in but nothing is accumulated until the first beat with the marker set.
 
 Reset of the readout crossing
 -----------------------------
 
-The partition's record FIFO and readout command handshake each have a half on
-``ch_clk`` and a half on ``core_clk``. Either reset clears both halves, but no
-half is reset asynchronously by the other domain's reset, because that would
-change ``busy`` or ``rd_*`` in the middle of a cycle of a domain that is still
-running. Instead each half drives a link flag that is low while it is in
-reset and for four of its own cycles after. The peer sees the flag through a
-two-stage synchronizer and clears itself on its own clock. The Gray pointers
-cross through four stages, so a half always sees its peer go down before it
-can see a pointer move back to zero. The core side's ``rd_up`` is high only
-when both halves are up, and the ``readout`` unit ends an open packet as
-aborted when it falls. The pattern FIFO between ``pclk`` and ``core_clk``
-follows the same scheme.
+The partition's record FIFO and command handshake each have a half on
+``ch_clk`` and a half on ``core_clk``. Either reset clears both halves, but
+never asynchronously from the other domain, because that would change
+``busy`` or ``rd_*`` in mid-cycle of a domain that is still running. Each half
+drives a link flag instead, seen by its peer through a two-stage
+synchronizer. The core half raises its flag four cycles after its reset and
+clears itself while either flag is low. The channel half clears itself while
+its own flag is low and raises it four or more cycles after its reset, once
+it sees the core flag high, the core side's read pointer and toggle cleared
+and no read left in flight. The Gray pointers cross through four stages, so a
+half sees its peer go down before it can see a pointer move back to zero.
+``rd_up`` is high only when both halves are up, and the ``readout`` unit ends
+an open packet as aborted when it falls.
+
+The pattern FIFO and the register bridge between ``pclk`` and ``core_clk``
+use a stricter link, in which a side raises its flag four cycles after its
+peer has acknowledged seeing it down.
 
 Timing at integration
 ---------------------
 
-The channel's clock domain spans both levels. The controller's flops and the
-partition's flops are balanced by the top's clock tree within the 0.5 ns skew
-budget, so ``ch_rst_n``, ``run``, ``clear``, ``idle`` and ``busy`` are
-ordinary synchronous paths, and recovery and removal of ``ch_rst_n`` are
-checked like setup and hold in flat timing at the slow and fast corners. The
-clock gate sits at the root, before the top's tree branches into the
-partition, so the gate's enable is timed against the ungated clock. In scan
-mode ``test_mode`` opens the gate and bypasses the reset synchronizers.
+The channel's clock domain spans both levels. The top's tree balances the
+controller's flops against the partition's within the 0.5 ns skew budget, so
+``ch_rst_n``, ``run``, ``clear``, ``idle`` and ``busy`` are ordinary
+synchronous paths, and recovery and removal of ``ch_rst_n`` are checked in
+flat timing at the slow and fast corners. The gate sits at the root of the
+partition's branch, so its enable is timed against the ungated clock. In scan
+mode ``test_mode`` opens the gate and drives ``ch_rst_n`` from ``presetn``
+past the synchronizer.

@@ -5,7 +5,7 @@ NUM_CORES ?= 3
 CHECKS_CHAN ?= build/mpla_chan
 CHECKS_TOP ?= build/mpla_top
 
-.PHONY: check-scan check-scan-fault check-flat-timing check-layout
+.PHONY: check-scan check-scan-fault check-scan-order-fault check-flat-timing check-layout
 
 # Shift a pattern through every chain of both levels' final netlists
 check-scan:
@@ -23,6 +23,15 @@ check-scan-fault:
 	  bash scripts/scan_shift.sh chan +flip_chain=1 +flip_bit=40 | tee build/checks/scan_fault.log || true
 	grep -q '^FAIL scan: chain 1, 1 of [0-9]* bits differ' build/checks/scan_fault.log
 	grep -q '^SCAN FAIL$$' build/checks/scan_fault.log
+
+# Expect the test chains to fail the check on the chain that puts a
+# falling-edge register behind a rising-edge one, and only there
+check-scan-order-fault:
+	mkdir -p build/checks
+	SCAN_OUT=build/checks/scan_order bash scripts/scan_shift.sh order | tee build/checks/scan_order.log || true
+	grep -q '^FAIL scan: chain 0 shifts 3 registers in 2 cycles, with 1 falling-edge' build/checks/scan_order.log
+	! grep -q '^FAIL scan: chain 1' build/checks/scan_order.log
+	grep -q '^SCAN FAIL$$' build/checks/scan_order.log
 
 # Time the routed top and its four partitions flat, at the slow and fast corners
 check-flat-timing:

@@ -48,6 +48,7 @@ step chan_place make chan-ci NUM_CORES="$threads"
 step early_chan signoff_step "$out/early_chan.txt" signoff/mpla_chan.toml --early build/mpla_chan/3_place.odb
 step top_synth make top-synth NUM_CORES="$threads"
 step early_top signoff_step "$out/early_top.txt" signoff/mpla_top.toml --early build/mpla_top/1_synth.v
+step scan_order make check-scan-order-fault
 step xcheck make xcheck
 
 echo "ci: ${passed} passed, ${failed} failed"

@@ -18,8 +18,13 @@ case $level in
     sdc=${SCAN_SDC:-flow/top/mpla_top_shift.sdc}
     sources=("$chan_netlist" "$top_netlist")
     ;;
+  order)
+    design=scan_order
+    sdc=${SCAN_SDC:-tests/scan_order/scan_order.sdc}
+    sources=(tests/scan_order/scan_order.v)
+    ;;
   *)
-    echo "usage: $0 chan|top" >&2
+    echo "usage: $0 chan|top|order" >&2
     exit 2
     ;;
 esac

@@ -1,7 +1,7 @@
 # Manitoulin-PLA channel partition: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 30000
+cells = 18000
 
 [limits]
 ir_drop_pct = 1.5
@@ -27,3 +27,19 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.20]
+
+[[goal]]
+figure = "die_area_um2"
+max = 1557000
+
+[[goal]]
+figure = "bench_samples_per_clock"
+min = 4.0
+
+[[goal]]
+figure = "bench_stop_latency_max"
+max = 5
+
+[[goal]]
+figure = "bench_restart_latency_max"
+max = 7

@@ -59,3 +59,15 @@ min = 4.0
 [[goal]]
 figure = "bench_predict_per_clock"
 min = 1.0
+
+[[goal]]
+figure = "bench_stop_latency_max"
+max = 5
+
+[[goal]]
+figure = "bench_restart_latency_max"
+max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 7677000

@@ -395,8 +395,12 @@ module mpla_tb;
   int hold_reference [4] = '{0, 0, 0, 0};
   int window_first [4] = '{-1, -1, -1, -1};
   int window_last [4] = '{-1, -1, -1, -1};
-  int stop_latency_max = 0;
-  int restart_latency_max = 0;
+  int stop_limit = 5;
+  int restart_limit = 7;
+  int stop_latency_max = -100;
+  int restart_latency_max = -100;
+  int stop_latency_apb_max = -100;
+  int restart_latency_apb_max = -100;
   int readout_good_words = 0;
   int fit_elapsed = 0;
   real predict_rate = 0.0;
@@ -423,15 +427,30 @@ module mpla_tb;
     end
   end
 
+  // A plusarg may lower a latency limit, so that the check can be seen to fail, but never raise it
+  function automatic void tighten_limit(string name, int value, inout int limit);
+    if (value > limit) begin
+      fail($sformatf("+%s=%0d is above the specification's %0d", name, value, limit));
+    end else begin
+      limit = value;
+      note($sformatf("%s lowered to %0d edges", name, limit));
+    end
+  endfunction
+
   // Select and run the test
   initial begin
     int seed;
+    int limit;
     if ($value$plusargs("test=%s", test_name))
       ;
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ (32'h9E37_79B9 * seed);
     if (random_state == 0)
       random_state = 32'h2545_F491;
+    if ($value$plusargs("stop_limit=%d", limit))
+      tighten_limit("stop_limit", limit, stop_limit);
+    if ($value$plusargs("restart_limit=%d", limit))
+      tighten_limit("restart_limit", limit, restart_limit);
     note($sformatf("start, ch0_clk period %0.3f ns", ch_period[0]));
     build_pattern();
     bench = new;

@@ -474,27 +474,74 @@
     end
   endtask
 
-  // Latencies in edges, counting the first edge after the write as edge 1
+  // Latencies count ch_clk rising edges. Beat k is on the bus after edge k, captured on the falling
+  // edge and taken at edge k + 1. Latencies from the APB write count the first edge after it as edge 1.
+  // Those from a pin event count from the edge at which the event happens, so that the two add up as
+  // in the interface's latency paragraph.
+  //
+  // The partition pins lie inside the design, where the bench may not look. Each pin event is placed
+  // at the earliest edge that the controller's timing allows: a command reaches it on the third or
+  // fourth edge after the write, and run falls, or the first gated edge comes, one edge later. Run
+  // rises at the pins one edge after the first gated edge, with the release of ch_rst_n. Pin latencies
+  // counted from these edges are upper bounds of the true ones.
+  localparam int PIN_EVENT_EDGE = 3;
+
   task automatic check_restart_latency(int c, string what);
+    int taken;
+    int clock_start;
     int latency;
     if (window_first[c] < 0)
       return;
-    latency = window_first[c] - run_reference[c] + 1;
-    note($sformatf("%s: channel %0d first accepted beat at edge %0d after RUN", what, c, latency));
+    taken = window_first[c] + 1;
+
+    // Check the latency from the RUN write
+    latency = taken - run_reference[c] + 1;
     if (latency < 1 || latency > 12)
-      fail($sformatf("%s: channel %0d restart latency %0d edges, allowed 1 to 12", what, c, latency));
+      fail($sformatf("%s: channel %0d restart latency from RUN %0d edges, allowed 1 to 12", what, c, latency));
+    if (latency > restart_latency_apb_max)
+      restart_latency_apb_max = latency;
+
+    // Check the latency from the first gated edge at the partition pins
+    clock_start = run_reference[c] + PIN_EVENT_EDGE;
+    latency = taken - clock_start;
+    note($sformatf("%s: channel %0d takes its first beat %0d edges after the first gated edge, %0d after RUN",
+                   what, c, latency, taken - run_reference[c] + 1));
+    if (taken < clock_start + 2)
+      fail($sformatf("%s: channel %0d accumulated beat %0d before run can have risen at its pins", what, c,
+                     window_first[c]));
+    if (latency > restart_limit)
+      fail($sformatf("%s: channel %0d restart latency %0d edges from the first gated edge, limit %0d", what, c,
+                     latency, restart_limit));
     if (latency > restart_latency_max)
       restart_latency_max = latency;
   endtask
 
   task automatic check_stop_latency(int c, string what);
+    int taken;
+    int run_fall;
     int latency;
     if (window_last[c] < 0)
       return;
-    latency = window_last[c] - hold_reference[c] + 1;
-    note($sformatf("%s: channel %0d last accepted beat at edge %0d after HOLD", what, c, latency));
+    taken = window_last[c] + 1;
+
+    // Check the latency from the HOLD write
+    latency = taken - hold_reference[c] + 1;
     if (latency < 1 || latency > 10)
-      fail($sformatf("%s: channel %0d stop latency %0d edges, allowed 1 to 10", what, c, latency));
+      fail($sformatf("%s: channel %0d stop latency from HOLD %0d edges, allowed 1 to 10", what, c, latency));
+    if (latency > stop_latency_apb_max)
+      stop_latency_apb_max = latency;
+
+    // Check the latency from run falling at the partition pins
+    run_fall = hold_reference[c] + PIN_EVENT_EDGE;
+    latency = taken - run_fall;
+    note($sformatf("%s: channel %0d takes its last beat %0d edges after run falls, %0d after HOLD", what, c,
+                   latency, taken - hold_reference[c] + 1));
+    if (taken < run_fall)
+      fail($sformatf("%s: channel %0d stopped at beat %0d, while run was still high at its pins", what, c,
+                     window_last[c]));
+    if (latency > stop_limit)
+      fail($sformatf("%s: channel %0d stop latency %0d edges from run falling, limit %0d", what, c, latency,
+                     stop_limit));
     if (latency > stop_latency_max)
       stop_latency_max = latency;
   endtask

@@ -127,7 +127,8 @@
       fail($sformatf("prediction values per clock %0.3f, expected 1", predict_rate_min));
   endtask
 
-  // Stop and restart each channel under the workload
+  // Stop and restart each channel under the workload. Every epoch that another channel's stop and
+  // restart fall into is read and matched before its own channel is stopped, or at the end.
   task automatic test_stop_restart();
     watchdog_ns = 900000.0;
     power_up();
@@ -136,30 +137,38 @@
     wait_beats(0, 800);
 
     for (int c = 0; c < 4; c++) begin
+      note($sformatf("hold channel %0d and match its bins since its last start", c));
+      hold_channel(c);
+      read_epoch(c, "before stop");
+      check_restart_latency(c, "before stop");
+      check_stop_latency(c, "before stop");
+
+      // Run again, then stop in mid-run while the others keep running
+      start_run(c, mark_spacing(cfg_step[c]));
+      wait_beats(c, random_range(40, 150));
       note($sformatf("stop channel %0d", c));
       stop_channel(c);
       wait_beats(c, random_range(20, 200));
       note($sformatf("restart channel %0d", c));
       start_run(c, mark_spacing(cfg_step[c]));
       wait_beats(c, random_range(300, 500));
-      hold_channel(c);
-      read_epoch(c, "restart");
-      check_restart_latency(c, "restart");
-      check_stop_latency(c, "hold");
-      start_run(c, mark_spacing(cfg_step[c]));
-      wait_beats(c, random_range(50, 150));
     end
 
-    // Check the channels that ran on
+    // Match every channel from its restart on
     for (int c = 0; c < 4; c++)
       hold_channel(c);
     for (int c = 0; c < 4; c++) begin
-      read_epoch(c, "resume");
-      check_stop_latency(c, "hold");
+      read_epoch(c, "after restart");
+      check_restart_latency(c, "after restart");
+      check_stop_latency(c, "after restart");
     end
 
+    if (stop_latency_max < 0 || restart_latency_max < 0)
+      fail("no stop or restart latency was measured");
     $display("FIGURE stop_latency_max %0d", stop_latency_max);
     $display("FIGURE restart_latency_max %0d", restart_latency_max);
+    $display("FIGURE stop_latency_apb_max %0d", stop_latency_apb_max);
+    $display("FIGURE restart_latency_apb_max %0d", restart_latency_apb_max);
   endtask
 
   // presetn alone

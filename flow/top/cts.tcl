@@ -48,8 +48,7 @@ foreach chan_inst [find_macros $partition] {
   $buffer setLocation [expr {$x - [$clock_buffer getWidth] - round(6.0 * $dbu)}] $y
   $buffer setPlacementStatus PLACED
 }
-join_fences
-detailed_placement
+legalize
 
 # Take the memories' clock pins away from the tree builder, which would
 # balance them as macro sinks by chains of delay buffers
@@ -182,6 +181,7 @@ dict for {clock entry} $balanced {
   puts $balance_report $line
 }
 close $balance_report
+source $::env(PROJECT_ROOT)/flow/top/clock_plan.tcl
 
 # Give each memory a buffer of its own beside its pins, hung on the ungated
 # core_clk tree net nearby whose loads are clocked nearest the registers'
@@ -301,8 +301,7 @@ report_clock_latency -include_internal_latency -scenes slow > $build/reports/4_c
 report_clock_latency -include_internal_latency -scenes fast >> $build/reports/4_cts_latency.rpt
 
 # Legalize the tree
-join_fences
-detailed_placement
+legalize
 
 # Time the ports from the built tree: the budgets now count from the
 # registers' mean arrival, so the constraints are read once more. Read them
@@ -318,8 +317,7 @@ report_clock_slack $build/reports/4_cts_clocks_tree.txt
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
-join_fences
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # Repair setup, then hold at the fast corner. The scan enable stays free,
@@ -328,8 +326,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 join_fences
 repair_timing -hold -hold_margin 0.10
-join_fences
-detailed_placement
+legalize
 set_case_analysis 0 [get_ports scan_en]
 optimize_mirroring
 check_placement -verbose

@@ -189,217 +189,6 @@ while {1} {
 puts "ECO: [llength $removed] delay cells removed"
 end_step "delay cells"
 
-# Move the logic cells that the placement stage's legalizer put in the
-# plain channels between the partitions (24 cells of u_apb_regs after the
-# second pass, which piled up at the east edge of the partitions before the
-# channels were opened) to that edge, level with where they were. The
-# channels are blocked for the legalization below, so that they keep only
-# wires and repeaters.
-set halo_dbu [expr {round($partition_halo * $dbu)}]
-set partition_boxes [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} \
-  [lmap inst [find_macros $partition] { $inst getBBox }]]
-set east_edge [expr {[tcl::mathfunc::max {*}[lmap box $partition_boxes { $box xMax }]] + $halo_dbu}]
-set plain_channels {}
-foreach below [lrange $partition_boxes 0 end-1] above [lrange $partition_boxes 1 end] {
-  lappend plain_channels [list [expr {max([$below xMin], [$above xMin])}] [$below yMax] \
-    [expr {min([$below xMax], [$above xMax])}] [$above yMin]]
-}
-set channel_moves {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(buf_|inv_|dlygate|antennanp|fill_|decap_)} $master]} continue
-  set box [$inst getBBox]
-  foreach channel $plain_channels {
-    lassign $channel x1 y1 x2 y2
-    if {[$box xMin] >= $x2 || [$box xMax] <= $x1 || [$box yMin] >= $y2 || [$box yMax] <= $y1} continue
-    $inst setLocation $east_edge [$box yMin]
-    lappend channel_moves [$inst getName]
-    puts "ECO: [$inst getName] ($master) moved out of the channel at y [expr {double($y1) / $dbu}] um"
-    break
-  }
-}
-puts "ECO: [llength $channel_moves] logic cells moved out of the plain channels"
-end_step "channel cells"
-
-# Take out the latency balancer's delay buffers above the top's latest
-# clock sinks. The tree stage balanced the gated core_clk branches of the
-# solver against the partitions' internal latency and overshot: after the
-# second pass the top's core_clk registers were clocked from 2.24 to
-# 3.17 ns at the slow corner, and the partitions' from 2.56 to 2.81 ns,
-# against an insertion target of 2.7 ns and a skew target of 0.5 ns. A
-# buffer goes when every sink below it is clocked later than the upper
-# bound and none falls below the clock's earliest sink once its delay is
-# gone, the latest first. Each removal is timed, and undone if it makes the
-# worst or total setup slack worse (below zero) or brings hold under
-# 0.03 ns. A partition clock pin counts with the internal latency that the
-# partition's slow timing view gives. A buffer that drives a partition or a
-# memory directly stays: with that pin moved, and even once moved back,
-# the timer lost the partition's clock (setup -5.7 ns on the routed top).
-set clock_insertion_bound 2.65
-set clock_skew_bound 0.45
-set trim_hold_floor 0.03
-proc internal_latency {lib pin} {
-  set in [open $lib]
-  set text [read $in]
-  close $in
-  set start [string first "pin(\"$pin\")" $text]
-  set end [string first "pin(" $text [expr {$start + 1}]]
-  set body [string range $text $start $end]
-  set found {}
-  foreach type {min max} {
-    set pattern [string map [list TYPE $type] \
-      {positive_unate;\s*timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
-    if {![regexp $pattern $body -> value]} {
-      error "no $type clock tree path on $pin in $lib"
-    }
-    lappend found $value
-  }
-  return $found
-}
-
-# Return the register clock pins and partition clock pins below a tree net,
-# through buffers, inverters and clock gates, each with the internal latency
-# after it. Memories are left out, as the skew and insertion targets count
-# registers.
-proc clock_sinks_below {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set name [$master getName]
-    set pin [$inst getName]/[[$iterm getMTerm] getName]
-    if {[$master isBlock]} {
-      if {$name eq $::partition} {
-        lappend sinks [list $pin {*}[internal_latency $::env(CHAN_SLOW_LIB) [[$iterm getMTerm] getName]]]
-      }
-    } elseif {[regexp {^sg13g2_(buf_|inv_)} $name]} {
-      set output [[$inst findITerm [expr {[string match sg13g2_inv_* $name] ? "Y" : "X"}]] getNet]
-      if {$output ne "NULL"} {
-        lappend sinks {*}[clock_sinks_below $output]
-      }
-    } elseif {[regexp {^sg13g2_s?lgcp} $name]} {
-      set output [[$inst findITerm GCLK] getNet]
-      if {$output ne "NULL"} {
-        lappend sinks {*}[clock_sinks_below $output]
-      }
-    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend sinks [list $pin 0.0 0.0]
-    }
-  }
-  return $sinks
-}
-
-# Return the earliest and latest slow arrival over sinks, internal latency
-# included, and the pins that have them
-proc sink_window {sinks} {
-  set early 1e9
-  set late -1e9
-  set early_pin ""
-  set late_pin ""
-  foreach sink $sinks {
-    lassign $sink pin inside_min inside_max
-    set arrival [get_property [get_pins $pin] arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e3} continue
-    if {$arrival + $inside_min < $early} {
-      set early [expr {$arrival + $inside_min}]
-      set early_pin $pin
-    }
-    if {$arrival + $inside_max > $late} {
-      set late [expr {$arrival + $inside_max}]
-      set late_pin $pin
-    }
-  }
-  return [list $early $late $early_pin $late_pin]
-}
-
-# Move every load of one net but the given instance to another, and return
-# the moved pins, so that a trial can be undone
-proc move_loads {from to skip} {
-  set moved {}
-  foreach iterm [$from getITerms] {
-    set load [$iterm getInst]
-    if {$load eq $skip} continue
-    set pin [[$iterm getMTerm] getName]
-    $iterm disconnect
-    [$load findITerm $pin] connect $to
-    lappend moved $load $pin
-  }
-  return $moved
-}
-
-# Return the worst setup slack, the total negative setup slack and the
-# worst hold slack, in ns
-proc timing_state {} {
-  return [list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
-}
-
-set trimmed 0
-foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-  set buffers {}
-  foreach inst [$block getInsts] {
-    if {[string match *delaybuf_*_$clock [$inst getName]]} {
-      lappend buffers $inst [clock_sinks_below [[$inst findITerm X] getNet]]
-    }
-  }
-  if {![llength $buffers]} continue
-  set port [$block findBTerm $clock]
-  if {$port eq "NULL"} continue
-  set all_sinks [clock_sinks_below [$port getNet]]
-  lassign [sink_window $all_sinks] early late early_pin late_pin
-  set upper [expr {min($clock_insertion_bound, $early + $clock_skew_bound)}]
-  puts [format "ECO: %s sinks clocked from %.3f (%s) to %.3f ns (%s) at slow before the trim, upper bound %.3f ns" \
-    $clock $early $early_pin $late $late_pin $upper]
-  while {1} {
-    set best ""
-    set best_late $upper
-    dict for {inst sinks} $buffers {
-      set input_net [[$inst findITerm A] getNet]
-      set output_net [[$inst findITerm X] getNet]
-      if {[llength [$input_net getITerms]] + [llength [$output_net getITerms]] - 3 > 8} continue
-      if {[llength [lmap iterm [$output_net getITerms] { expr {[[[$iterm getInst] getMaster] isBlock] ? 1 : [continue]} }]]} continue
-      lassign [sink_window $sinks] below_early below_late
-      if {$below_late <= $best_late} continue
-      set delay [expr {[get_property [get_pins [$inst getName]/X] arrival_max_rise] - \
-        [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
-      if {$below_early - $delay < $early} continue
-      set best $inst
-      set best_late $below_late
-    }
-    if {$best eq ""} break
-    set name [$best getName]
-    dict unset buffers $best
-
-    # Try the bypass, and keep it only if setup gets no worse than it was
-    # or than zero, and hold keeps its margin
-    lassign [timing_state] setup_before tns_before hold_before
-    set input_net [[$best findITerm A] getNet]
-    set output_net [[$best findITerm X] getNet]
-    set moved [move_loads $output_net $input_net $best]
-    lassign [timing_state] setup_after tns_after hold_after
-    if {$setup_after < min($setup_before, 0.0) - 1e-4 || $tns_after < $tns_before - 1e-4 ||
-        $hold_after < min($hold_before, $trim_hold_floor) - 1e-4} {
-      foreach {load pin} $moved {
-        [$load findITerm $pin] disconnect
-        [$load findITerm $pin] connect $output_net
-      }
-      puts [format "ECO: kept %s, as its removal gave setup %.3f ns (TNS %.3f) and hold %.3f ns" \
-        $name $setup_after $tns_after $hold_after]
-      continue
-    }
-    odb::dbInst_destroy $best
-    odb::dbNet_destroy $output_net
-    incr trimmed
-    puts [format "ECO: removed %s, its sinks clocked until %.3f ns; setup %.3f ns (TNS %.3f), hold %.3f ns" \
-      $name $best_late $setup_after $tns_after $hold_after]
-  }
-  lassign [sink_window $all_sinks] early late early_pin late_pin
-  puts [format "ECO: %s sinks clocked from %.3f (%s) to %.3f ns (%s) at slow after the trim" \
-    $clock $early $early_pin $late $late_pin]
-}
-puts "ECO: $trimmed delay buffers taken out of the clock trees"
-end_step "clock trim"
-
 # Hang each register clock pin that an upper level of the tree drives over a
 # wire longer than 300 um on the nearest leaf buffer below the same driver,
 # if that lies within half the distance. Such a pin
@@ -506,24 +295,18 @@ report_eco repaired
 end_step "report repaired"
 
 # Lock every cell that the repair left as it was, so that the legalizer
-# moves only new and resized cells and those taken out of the channels, and
-# block the plain channels meanwhile
+# moves only new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
-  if {[dict get $masters_before $name] ne [[$inst getMaster] getName] || $name in $channel_moves} continue
+  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-set channel_blockages [lmap channel $plain_channels { odb::dbBlockage_create $block {*}$channel }]
-join_fences
-detailed_placement
+legalize
 foreach inst $locked {
   $inst setPlacementStatus PLACED
-}
-foreach blockage $channel_blockages {
-  odb::dbBlockage_destroy $blockage
 }
 check_placement -verbose
 end_step "detailed placement"
@@ -560,8 +343,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   puts "ECO: antenna repair, round $round after detailed route"
   remove_fillers
   repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
-  join_fences
-  detailed_placement
+  legalize
   filler_placement $fill_cells
   global_connect
   detailed_route {*}$route_args

@@ -16,9 +16,8 @@ estimate_parasitics -global_routing
 # Repair setup with the routed parasitics, then legalize the new and resized
 # cells and route their nets again
 repair_timing -setup -setup_margin $route_setup_margin
-join_fences
 global_route -start_incremental
-detailed_placement
+legalize
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose

@@ -190,15 +190,13 @@ report_clock_slack $build/reports/4_place_clocks_design.txt
 
 # Repair setup with a margin for global routing, and legalize
 repair_timing -setup -setup_margin $setup_margin
-join_fences
-detailed_placement
+legalize
 estimate_parasitics -placement
 report_clock_slack $build/reports/4_place_clocks_first.txt
 
 # Repair again what legalization moved
 repair_timing -setup -setup_margin $setup_margin
-join_fences
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

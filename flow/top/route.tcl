@@ -74,8 +74,7 @@ foreach chan_inst [find_macros $partition] {
 }
 puts "Antennas: $diodes diodes beside the partitions' pins and the gates that they drive"
 global_connect
-join_fences
-detailed_placement
+legalize
 check_placement -verbose
 
 # Route globally
@@ -95,8 +94,7 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
-join_fences
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build/reports/5_congestion.rpt
 global_connect
 estimate_parasitics -global_routing
@@ -136,8 +134,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   puts "Antenna repair, round $round after detailed route"
   remove_fillers
   repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
-  join_fences
-  detailed_placement
+  legalize
   filler_placement $fill_cells
   global_connect
   detailed_route {*}$route_args

@@ -38,6 +38,13 @@ set pin_layers {Metal3 Metal5}
 set placement_density 0.70
 set setup_margin 0.50
 
+# Clock tree. The core_clk plan keeps the top's registers within the
+# specification's insertion and skew limits with 0.05 ns in hand at the
+# slow corner, for the change from placement to extracted wires.
+set clock_insertion_limit 2.7
+set clock_skew_limit 0.5
+set clock_plan_margin 0.05
+
 # Routing
 set signal_layers Metal2-TopMetal1
 set route_setup_margin 0.0

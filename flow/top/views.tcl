@@ -69,6 +69,62 @@ proc join_fences {} {
   }
 }
 
+# Return the plain channels between stacked partitions, as boxes
+proc plain_channels {} {
+  set block [ord::get_db_block]
+  set boxes [lmap inst [find_macros $::partition] { $inst getBBox }]
+  set boxes [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} $boxes]
+  set channels {}
+  foreach below [lrange $boxes 0 end-1] above [lrange $boxes 1 end] {
+    lappend channels [list [$below xMin] [$below yMax] [$below xMax] [$above yMin]]
+  }
+  return $channels
+}
+
+# Return whether a cell may stand in a plain channel
+proc channel_repeater {inst} {
+  return [regexp {^sg13g2_(buf_|inv_|dlygate|antennanp|fill_|decap_)} [[$inst getMaster] getName]]
+}
+
+# Legalize, keeping logic out of the plain channels. The legalizer fills
+# them when the east region is crowded, so once every cell is legal the
+# repeaters in a channel are held, the channel is blocked, and the other
+# cells there are moved to its east mouth and legalized again outside it.
+proc legalize {} {
+  join_fences
+  detailed_placement
+  set block [ord::get_db_block]
+  set held {}
+  set moved 0
+  set blockages {}
+  foreach channel [plain_channels] {
+    lassign $channel x1 y1 x2 y2
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+      set box [$inst getBBox]
+      if {[$box xMin] >= $x2 || [$box xMax] <= $x1 || [$box yMin] >= $y2 || [$box yMax] <= $y1} continue
+      if {[channel_repeater $inst]} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      } else {
+        $inst setLocation $x2 [lindex [$inst getLocation] 1]
+        incr moved
+      }
+    }
+    lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  }
+  if {$moved} {
+    detailed_placement
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "Legalized: $moved logic cells moved out of the plain channels, [llength $held] repeaters kept there"
+}
+
 # Write each clock's worst and total negative setup slack at the slow corner,
 # and its worst hold slack at the fast corner, over all path groups that end
 # on the clock

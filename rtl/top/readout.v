@@ -74,6 +74,9 @@ module readout (
   wire        gather;
   wire        record_in_valid;
   wire        record_in_ready;
+  wire        record_space;
+  wire        take;
+  reg  [3:0]  up_q;
   wire [RECORD_WIDTH-1:0] record_in;
   wire        record_valid;
   wire        record_ready;
@@ -106,10 +109,22 @@ module readout (
                       rd_rec_count[channel_q*12 +: 12], rd_rec_sum[channel_q*24 +: 24]};
   assign flush = state_q == ST_IDLE || !up_sel || dropped_q;
 
-  assign rd_rec_ready[0] = gather && channel_q == 2'd0 && record_in_ready;
-  assign rd_rec_ready[1] = gather && channel_q == 2'd1 && record_in_ready;
-  assign rd_rec_ready[2] = gather && channel_q == 2'd2 && record_in_ready;
-  assign rd_rec_ready[3] = gather && channel_q == 2'd3 && record_in_ready;
+  // Give the partition its ready from the registered link state, so that no
+  // path leaves a partition at rd_up and returns to it within one cycle. A
+  // partition's record is valid only once rd_up has been high for a cycle,
+  // so every transfer is the same as with the live rd_up.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      up_q <= 4'd0;
+    else
+      up_q <= rd_up;
+  end
+
+  assign take = (state_q == ST_PAYLOAD || state_q == ST_RECORDS) && up_q[channel_q] && !dropped_q && record_space;
+  assign rd_rec_ready[0] = take && channel_q == 2'd0;
+  assign rd_rec_ready[1] = take && channel_q == 2'd1;
+  assign rd_rec_ready[2] = take && channel_q == 2'd2;
+  assign rd_rec_ready[3] = take && channel_q == 2'd3;
 
   skid_buffer #(
     .WIDTH (RECORD_WIDTH)
@@ -119,6 +134,7 @@ module readout (
     .flush     (flush),
     .in_valid  (record_in_valid),
     .in_ready  (record_in_ready),
+    .space     (record_space),
     .in_data   (record_in),
     .out_valid (record_valid),
     .out_ready (record_ready),

@@ -8,6 +8,7 @@ module skid_buffer #(
   input              flush,
   input              in_valid,
   output             in_ready,
+  output             space,
   input  [WIDTH-1:0] in_data,
   output             out_valid,
   input              out_ready,
@@ -47,6 +48,7 @@ module skid_buffer #(
   end
 
   assign in_ready = !spare_valid_q && !flush;
+  assign space = !spare_valid_q;
   assign out_valid = out_valid_q;
   assign out_data = out_data_q;
 

@@ -120,6 +120,7 @@ module stream_out (
     .flush     (1'b0),
     .in_valid  (active_q && sel_valid),
     .in_ready  (slot_ready),
+    .space     (),
     .in_data   ({sel_last, sel_data}),
     .out_valid (res_tvalid),
     .out_ready (res_tready),

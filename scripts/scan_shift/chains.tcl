@@ -166,8 +166,9 @@ foreach in_port $scan_inputs {
   }
 
   # Time one bit through the chain. It is driven an eighth of a period after
-  # the first register's clock rises and sampled an eighth before the last
-  # register's clock rises again.
+  # the first register's active edge, so that a chain that starts on the
+  # falling edge takes its first bit at the next falling edge, and sampled
+  # an eighth before the last register's clock rises again.
   set first [lindex $registers 0]
   set last [lindex $registers end]
   set unclocked [lmap register $registers { expr {[dict exists $register_clock $register] ? [continue] : $register} }]
@@ -186,7 +187,7 @@ foreach in_port $scan_inputs {
     incr failed
     continue
   }
-  set drive [expr {$in_rise + $period / 8.0}]
+  set drive [expr {[lindex [dict get $register_clock $first] 1] + $period / 8.0}]
   set sample [expr {$out_rise + $period * 7.0 / 8.0}]
   set time $drive
   set falling 0
@@ -208,9 +209,13 @@ foreach in_port $scan_inputs {
   set domains [lsort -unique [lmap register $registers { lindex [dict get $register_clock $register] 0 }]]
   puts "scan: chain $index from $in_port to $out_port: [llength $registers] registers on $domains,\
     $falling on the falling edge, [expr {$parity ? "inverting" : "not inverting"}], $latency shift cycles"
-  if {$shadows} {
-    puts "NOTE scan: chain $index has $shadows falling-edge registers behind a rising-edge one, which repeat its bit\
-      half a cycle later and hold none of their own"
+  # Every register must hold a bit of its own, so the chain shifts in as
+  # many cycles as it has registers. A falling-edge register behind a
+  # rising-edge one repeats its bit half a cycle later.
+  if {$shadows || $latency != [llength $registers]} {
+    puts "FAIL scan: chain $index shifts [llength $registers] registers in $latency cycles, with $shadows\
+      falling-edge registers behind a rising-edge one that hold no bit of their own"
+    incr failed
   }
   lappend chains [list $index [llength $registers] $latency $parity $in_source $out_source $drive $sample $period $first $last]
 }

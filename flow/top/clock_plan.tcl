@@ -1,0 +1,288 @@
+# core_clk latency plan
+
+# The core_clk domain spans both levels. Its registers in the partitions are
+# clocked at the pin's arrival plus the partition's own insertion, which the
+# slow timing view gives, so the partitions' pins are fed first and the
+# top's registers are then brought into the window that both targets leave:
+# within the insertion limit, and within the skew limit of every partition
+# register. Sinks that the builder's latency balancer clocked too late lose
+# its delay buffers above them, and groups of registers clocked too early
+# are hung on a buffer of their own, with a delay cell ahead of it where
+# they need more.
+set plan_clock core_clk
+set plan_delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# Return the register and partition clock pins below a tree net, through
+# buffers, inverters and clock gates, each with the latency inside it
+proc clock_sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    if {[$master isBlock]} {
+      if {$name eq $::partition} {
+        lappend sinks [list $pin {*}[internal_latency $::env(CHAN_SLOW_LIB) [[$iterm getMTerm] getName]]]
+      }
+    } elseif {[regexp {^sg13g2_(buf_|inv_|dlygate)} $name]} {
+      set output [[$inst findITerm [expr {[string match sg13g2_inv_* $name] ? "Y" : "X"}]] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[clock_sinks_below $output]
+      }
+    } elseif {[regexp {^sg13g2_s?lgcp} $name]} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[clock_sinks_below $output]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks [list $pin 0.0 0.0]
+    }
+  }
+  return $sinks
+}
+
+# Return the earliest and latest slow arrival over sinks, inside latency
+# included
+proc sink_window {sinks} {
+  set early 1e9
+  set late -1e9
+  foreach sink $sinks {
+    lassign $sink pin inside_min inside_max
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e3} continue
+    set early [expr {min($early, $arrival + $inside_min)}]
+    set late [expr {max($late, $arrival + $inside_max)}]
+  }
+  return [list $early $late]
+}
+
+# Return the partitions' register window and the top registers' window
+proc plan_windows {} {
+  set block [ord::get_db_block]
+  set port_sinks [clock_sinks_below [[$block findBTerm $::plan_clock] getNet]]
+  set chan_sinks [lmap sink $port_sinks { expr {[lindex $sink 1] != 0.0 ? $sink : [continue]} }]
+  set top_sinks [lmap sink $port_sinks { expr {[lindex $sink 1] == 0.0 ? $sink : [continue]} }]
+  return [concat [sink_window $chan_sinks] [sink_window $top_sinks]]
+}
+
+estimate_parasitics -placement
+lassign [plan_windows] chan_early chan_late top_early top_late
+set plan_high [expr {min($clock_insertion_limit - $clock_plan_margin, $chan_early + $clock_skew_limit - $clock_plan_margin)}]
+set plan_low [expr {max($plan_high, $chan_late) - $clock_skew_limit + $clock_plan_margin}]
+set plan_report [open $build/reports/4_cts_clock_plan.txt w]
+set line [format "%s plan: partition registers %.3f to %.3f ns, top registers %.3f to %.3f ns, window %.3f to %.3f ns" \
+  $plan_clock $chan_early $chan_late $top_early $top_late $plan_low $plan_high]
+puts $line
+puts $plan_report $line
+if {$plan_low > $plan_high || $chan_late - $chan_early > $clock_skew_limit - $clock_plan_margin} {
+  error "$plan_clock plan: no window, the partitions' registers spread from $chan_early to $chan_late ns"
+}
+
+# Take out the latency balancer's delay buffers above the top's registers
+# that are clocked later than the window, the latest first, while the latest
+# below stays in the window's upper half. Registers that this leaves early
+# are delayed below.
+set plan_middle [expr {($plan_low + $plan_high) / 2.0}]
+set candidates [dict create]
+foreach inst [$block getInsts] {
+  if {![string match *delaybuf_*_$plan_clock [$inst getName]]} continue
+  set sinks [clock_sinks_below [[$inst findITerm X] getNet]]
+  if {![llength $sinks] || [lsearch -index 1 -not -exact -real $sinks 0.0] >= 0} continue
+  dict set candidates [$inst getName] $sinks
+}
+set trimmed 0
+while {1} {
+  set best ""
+  set best_late $plan_high
+  dict for {name sinks} $candidates {
+    set inst [$block findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    if {[llength [$input_net getITerms]] + [llength [$output_net getITerms]] - 3 > 8} continue
+    lassign [sink_window $sinks] below_early below_late
+    if {$below_late <= $best_late} continue
+    set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    if {$below_late - $delay < $plan_middle} continue
+    set best $name
+    set best_late $below_late
+  }
+  if {$best eq ""} break
+  set inst [$block findInst $best]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set load [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$load findITerm $pin] connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  dict unset candidates $best
+  estimate_parasitics -placement
+  incr trimmed
+  puts [format "%s plan: took out %s, its sinks clocked until %.3f ns" $plan_clock $best $best_late]
+}
+lassign [plan_windows] chan_early chan_late top_early top_late
+set line [format "%s plan: %d delay buffers taken out, top registers %.3f to %.3f ns" \
+  $plan_clock $trimmed $top_early $top_late]
+puts $line
+puts $plan_report $line
+
+# Group the top's registers by the net that clocks them
+set leaves [dict create]
+foreach sink [clock_sinks_below [[$block findBTerm $plan_clock] getNet]] {
+  lassign $sink pin inside_min
+  if {$inside_min != 0.0} continue
+  dict lappend leaves [[[$block findITerm $pin] getNet] getName] $pin
+}
+
+# Return how far a group of clock pins lies outside the window, plus a
+# hundredth of its mean's distance from the middle
+proc plan_error {pins} {
+  set early 1e9
+  set late -1e9
+  set total 0.0
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    set early [expr {min($early, $arrival)}]
+    set late [expr {max($late, $arrival)}]
+    set total [expr {$total + $arrival}]
+  }
+  set mean [expr {$total / [llength $pins]}]
+  return [expr {max(0.0, $late - $::plan_high) + max(0.0, $::plan_low - $early) + 0.01 * abs($mean - $::plan_middle)}]
+}
+
+# Return the earliest arrival at a group of clock pins
+proc earliest_arrival {pins} {
+  return [tcl::mathfunc::min {*}[lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]]
+}
+
+# Give a delayed group the delay of a level: a buffer alone at level 0, or
+# a delay cell of the list ahead of it
+proc set_plan_level {net_name level} {
+  set block [ord::get_db_block]
+  set entry [dict get $::padded $net_name]
+  lassign $entry buffer delay
+  set input [$buffer findITerm A]
+  if {$level == 0} {
+    if {$delay ne ""} {
+      set middle [$input getNet]
+      $input disconnect
+      $input connect [[$delay findITerm A] getNet]
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $middle
+      set delay ""
+    }
+  } else {
+    set master [[ord::get_db] findMaster [lindex $::plan_delay_cells [expr {$level - 1}]]]
+    if {$delay eq ""} {
+      set net [$input getNet]
+      set delay [odb::dbInst_create $block $master "[$buffer getName]_delay"]
+      set middle [odb::dbNet_create $block "[$buffer getName]_delay_net"]
+      $middle setSigType CLOCK
+      $input disconnect
+      [$delay findITerm A] connect $net
+      [$delay findITerm X] connect $middle
+      $input connect $middle
+      $delay setLocation {*}[$buffer getLocation]
+      $delay setPlacementStatus PLACED
+    } else {
+      $delay swapMaster $master
+    }
+  }
+  dict set ::padded $net_name [list $buffer $delay $level [lindex $entry 3]]
+}
+
+# Hang each group of registers clocked earlier than the window on a buffer
+# of its own, and then, in rounds over all groups at once, put the next
+# larger delay cell ahead of that buffer while the group's error falls. The
+# buffer keeps the registers' clock slew that of the tree.
+set plan_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set padded [dict create]
+dict for {net_name pins} $leaves {
+  set early [earliest_arrival $pins]
+  if {$early >= $plan_low} continue
+  set net [$block findNet $net_name]
+  set stem "[string map {/ _ \\ {} [ _ ] _ . _} $net_name]_plan"
+  set buffer [odb::dbInst_create $block $plan_buffer ${stem}_buffer]
+  set output [odb::dbNet_create $block ${stem}_net]
+  $output setSigType CLOCK
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    incr x [expr {$pin_x / [llength $pins]}]
+    incr y [expr {$pin_y / [llength $pins]}]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set padded $net_name [list $buffer "" 0 $early]
+}
+estimate_parasitics -placement
+set errors [dict create]
+dict for {net_name entry} $padded {
+  dict set errors $net_name [plan_error [dict get $leaves $net_name]]
+}
+for {set round 1} {$round <= [llength $plan_delay_cells]} {incr round} {
+  set stepped {}
+  dict for {net_name entry} $padded {
+    lassign $entry buffer delay level
+    if {$level >= [llength $plan_delay_cells] || [earliest_arrival [dict get $leaves $net_name]] >= $plan_low} continue
+    lappend stepped $net_name
+    set_plan_level $net_name [expr {$level + 1}]
+  }
+  if {![llength $stepped]} break
+  estimate_parasitics -placement
+
+  # Step back the groups that the larger delay took further off
+  set back 0
+  foreach net_name $stepped {
+    set error [plan_error [dict get $leaves $net_name]]
+    if {$error > [dict get $errors $net_name]} {
+      set_plan_level $net_name [expr {[lindex [dict get $padded $net_name] 2] - 1}]
+      incr back
+    } else {
+      dict set errors $net_name $error
+    }
+  }
+  if {$back} {
+    estimate_parasitics -placement
+  }
+  puts "$plan_clock plan: round $round, [llength $stepped] groups on a larger delay, $back of them back"
+}
+dict for {net_name entry} $padded {
+  lassign $entry buffer delay level early
+  set pins [dict get $leaves $net_name]
+  puts $plan_report [format "%s plan: %s ahead of %d registers on %s, earliest from %.3f to %.3f ns" \
+    $plan_clock [expr {$level ? "[lindex $plan_delay_cells [expr {$level - 1}]] and a buffer" : "a buffer"}] \
+    [llength $pins] $net_name $early [earliest_arrival $pins]]
+}
+lassign [plan_windows] chan_early chan_late top_early top_late
+set line [format "%s plan: %d register groups delayed, top registers %.3f to %.3f ns, partitions %.3f to %.3f ns" \
+  $plan_clock [dict size $padded] $top_early $top_late $chan_early $chan_late]
+puts $line
+puts $plan_report $line
+
+# Say where the plan misses its window. Flat timing of the routed design
+# judges the targets, so the stage goes on.
+set domain_early [expr {min($top_early, $chan_early)}]
+set domain_late [expr {max($top_late, $chan_late)}]
+if {$top_early < $plan_low - 1e-3 || $top_late > $plan_high + 1e-3} {
+  set line [format "%s plan: MISS, top registers %.3f to %.3f ns outside the window %.3f to %.3f ns, domain spread %.3f ns" \
+    $plan_clock $top_early $top_late $plan_low $plan_high [expr {$domain_late - $domain_early}]]
+} else {
+  set line [format "%s plan: met, domain %.3f to %.3f ns, spread %.3f ns" \
+    $plan_clock $domain_early $domain_late [expr {$domain_late - $domain_early}]]
+}
+puts $line
+puts $plan_report $line
+close $plan_report
