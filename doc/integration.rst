@@ -8,13 +8,10 @@ connect its pins and run your TopMetal2 grid across its supply straps. The
 partition's views are handed over as well, for timing, LVS and DRC through
 the hierarchy, but nothing of the chip connects to a partition directly.
 
-Each figure below names the run or the build that it comes from. "Partition
-build" is the partition rebuilt from synthesis to its views on the flow of
-commit ``860e0aa``, whose worst slack equals that of the sign-off run r05
-(setup +1.365 ns slow, hold +0.062 ns fast). "Top floorplan" and "top
-placement" are the top built on the same commit as far as placement, whose
-die area equals that of r08. The top had not been routed again on that
-commit, so its final views are not yet there to measure.
+Every figure below comes from run r09, commit ``32a0e7a``, in which
+``make signoff`` rebuilt both levels from an empty build folder on a clean
+clone of that commit, wrote their final databases and hand-off views and
+ran the project's checks on them.
 
 Hand-off views
 --------------
@@ -35,41 +32,50 @@ File                      Contents
 ``LEVEL_CORNER.spef``     Parasitics of the level's own wires, from the kit's nominal
                           rules with the wire capacitance 12% higher at ``slow`` and
                           12% lower at ``fast``
-``LEVEL_MODE_CORNER.sdc`` Constraints for the modes ``func`` and ``shift`` at each
-                          corner
+``LEVEL_MODE_CORNER.sdc`` Constraints for the modes ``func`` and ``shift``, one
+                          file for each corner
 ========================= =============================================================
 
 The corners are ``slow`` (1.08 V, 125 C), ``fast`` (1.32 V, -40 C for the
 cells and -55 C for the SRAMs) and ``typ`` (1.20 V, 25 C).
 
+Apart from the date, the three parasitics files of a level differ only in
+their ``*C_UNIT`` line (1.12 PF at ``slow``, 0.88 PF at ``fast``), so your
+reader must honour a capacitance unit other than 1 PF.
+
 The constraints stand alone. They need only the netlist, the Liberty views
 and the parasitics of their corner, and call nothing of the flow's. The
-flow's constraints count most port budgets from the mean clock arrival at the
-level's own registers. A hand-off file carries that arrival as a number added
+top's files also need the partition's Liberty view of the same corner, which
+stands for the four partitions. The flow's constraints count most port
+budgets from the mean clock arrival at the level's own registers. A hand-off file carries that arrival as a number added
 to each input delay and taken from each output delay, which is why each
 corner has its own file. Its header names the reference register of each
 clock with its early and late arrival, and the flow's worst slack at that
 corner. ``make handoff`` reads every file back in a fresh session with the
 handed-off netlist, Liberty and parasitics alone, and fails if the worst
 setup or hold slack, over all paths or over the port paths, differs from the
-flow's by more than 2 ps. On the partition build the six files read back
-without a message and gave the flow's figures:
+flow's by more than 2 ps. In r09 all twelve files read back without a
+message and gave the flow's figures:
 
-===== ======= =============== ============= ============== =============
-Mode  Corner  Setup (ns)      Hold (ns)     Setup, ports   Hold, ports
-===== ======= =============== ============= ============== =============
-func  slow    +1.3653         +0.1702       +1.6951        +0.6403
-func  fast    +2.5113         +0.0621       +2.5113        +0.1293
-func  typ     +2.3597         +0.1100       +2.3597        +0.3216
-shift slow    +2.5841         +0.1702       +2.5841        +0.6403
-shift fast    +6.3935         +0.0621       +6.3935        +0.1293
-shift typ     +5.0332         +0.1100       +5.0332        +0.3216
-===== ======= =============== ============= ============== =============
+========== ===== ======= ============ ========== ============== =============
+Level      Mode  Corner  Setup (ns)   Hold (ns)  Setup, ports   Hold, ports
+========== ===== ======= ============ ========== ============== =============
+mpla_chan  func  slow    +1.3653      +0.1702    +1.6951        +0.6403
+mpla_chan  func  fast    +2.5113      +0.0621    +2.5113        +0.1293
+mpla_chan  func  typ     +2.3597      +0.1100    +2.3597        +0.3216
+mpla_chan  shift slow    +2.5841      +0.1702    +2.5841        +0.6403
+mpla_chan  shift fast    +6.3935      +0.0621    +6.3935        +0.1293
+mpla_chan  shift typ     +5.0332      +0.1100    +5.0332        +0.3216
+mpla_top   func  slow    +0.0507      +0.1650    +1.0825        +0.2984
+mpla_top   func  fast    +1.0065      +0.0683    +1.0065        +0.0851
+mpla_top   func  typ     +1.3345      +0.1257    +1.3345        +0.1604
+mpla_top   shift slow    +1.2296      +0.1988    +10.0032       +0.2984
+mpla_top   shift fast    +2.7791      +0.0682    +10.5177       +0.0851
+mpla_top   shift typ     +2.2598      +0.1358    +10.3659       +0.1604
+========== ===== ======= ============ ========== ============== =============
 
 The port columns give the worst of the paths from the inputs and to the
-outputs. The top's files are written by the same rule from its final
-database, which has not been built on this commit, so the rule is untested
-at the top.
+outputs.
 
 Abstracts and pins
 ------------------
@@ -78,16 +84,17 @@ Abstracts and pins
 Item              ``mpla_top``                            ``mpla_chan``
 ================= ======================================= =======================================
 Size              3,462.72 um x 2,181.06 um               2,784.48 um x 525.42 um
-                  (top floorplan)                         (partition build)
-Signal pins       West and east edges, Metal3 and Metal5  West and east edges, Metal3
-Blocked layers    Every routing layer up to TopMetal1     Metal1 to Metal5 over the whole
-                  (abstract settings, not yet written     outline. TopMetal1 holds only the
-                  for this layout)                        straps, so the top routes between
+Signal pins       200 on the west edge and 134 on the     59 on the west edge and 109 on the
+                  east, Metal3 and Metal5                 east, Metal3
+Blocked layers    Metal1 to TopMetal1 over the whole      Metal1 to Metal5 over the whole
+                  outline. TopMetal1 carries the straps   outline. TopMetal1 holds only the
+                  as pins.                                straps, so the top routes between
                                                           them.
 Free for the chip TopMetal2                               (placed inside the top)
 ================= ======================================= =======================================
 
-Pins of ``mpla_top`` (top placement), measured in um from the south edge:
+Pins of ``mpla_top``, as the span of their centres in um from the south
+edge:
 
 =============================== ================================================= ============== ===================
 Edge                            Ports                                             Layers         Span
@@ -100,12 +107,12 @@ East, above the SRAMs           ``res_*``, ``core_clk``, ``core_rst_n``,        
 =============================== ================================================= ============== ===================
 
 The partitions stand along the west edge from ``u_chan0`` at the south, each
-at x = 72.96 um, with plain channels of 22.68 um between them (top
-floorplan). Pins of ``mpla_chan`` (partition build): 59 on the west edge from
-7.88 um to 124.84 um (the sample bus, ``ch_clk``, ``ch_rst_n``, ``run``,
-``clear``, ``idle``, ``busy``, ``sts_*`` and chain 0) and 109 on the east edge
-from 5.36 um to 96.28 um (``core_clk``, ``core_rst_n``, ``rd_*``, ``cfg_*``,
-``scan_en``, ``test_mode`` and chain 1).
+at x = 72.96 um, with plain channels of 22.68 um between them. The pins of
+``mpla_chan`` have their centres from 7.98 um to 124.74 um on the west edge
+(the sample bus, ``ch_clk``, ``ch_rst_n``, ``run``, ``clear``, ``idle``,
+``busy``, ``sts_*`` and chain 0) and from 5.46 um to 96.18 um on the east
+edge (``core_clk``, ``core_rst_n``, ``rd_*``, ``cfg_*``, ``scan_en``,
+``test_mode`` and chain 1).
 
 Power grid
 ----------
@@ -116,21 +123,24 @@ south over the full height. The straps are 2.2 um wide on a pitch of
 9.12 um + k x 72.96 um and VDD straps at 45.60 um + k x 72.96 um. Every
 partition stands a whole pitch from the top's origin, so its straps continue
 the top's, and the top draws each strap over its full height. The top has 48
-VSS and 47 VDD straps (top floorplan), the partition 38 of each (partition
-build). Your TopMetal2 must run east to west across the block and drop a
-TopVia2 onto each strap of its own net. The top routes no signal on
+VSS and 47 VDD straps, the partition 38 of each. Your TopMetal2 must run
+east to west across the block and drop a TopVia2 onto each strap of its own
+net. The top routes no signal on
 TopMetal2.
 
 The specification allows a static IR drop of 3% on each rail and shares it,
 1.5% to the partition and 1.5% to the top, because the two drops add. The
 drop in your grid down to the top's straps is outside that budget.
 
-========== ========= ========= ======================================
-Level      VDD       VSS       Source
-========== ========= ========= ======================================
-mpla_chan  0.078%    0.057%    sign-off, r05
-mpla_top   0.128%    0.163%    sign-off, r08 (flow of commit eb53bc2)
-========== ========= ========= ======================================
+The sign-off of each level reports these worst static drops, which add to
+0.189% on VDD and 0.220% on VSS:
+
+========== ==================== ====================
+Level      VDD                  VSS
+========== ==================== ====================
+mpla_chan  0.079% (0.949 mV)    0.057% (0.689 mV)
+mpla_top   0.110% (1.32 mV)     0.163% (1.96 mV)
+========== ==================== ====================
 
 Clocks
 ------
@@ -145,12 +155,13 @@ Clock             Period        Note
 All, ``shift``    40 ns         ``scan_en`` and ``test_mode`` high
 ================= ============= ===========================================
 
-The partition's models give the insertion from its clock pins to its
-registers as clock tree arcs. These are the figures of the partition build,
-in ns, for the rising edge at the registers. The models are written without a
-driving cell at the pins, so they start from an ideal edge. With the
-flow's driver and derates ``make chan-clock-check`` reads 2.154 ns for
-``ch_clk`` at the slow corner (r05).
+The partition's Liberty views give the insertion from its clock pins to its
+registers as clock tree arcs (``min_clock_tree_path`` and
+``max_clock_tree_path``). The table gives them in ns for the rising edge at
+the registers. The views are written without a driving cell at the pins, so
+they start from an ideal edge. With the flow's driver and derates
+``make chan-clock-check`` reads 2.154 ns for ``ch_clk`` and 1.784 ns for
+``core_clk`` at the slow corner.
 
 ========== ================== ===================== ==================
 Corner     ``ch_clk``,        ``ch_clk``,           ``core_clk``
@@ -162,13 +173,29 @@ typ        0.909 to 1.122     1.054 to 1.123        0.709 to 0.908
 fast       0.652 to 0.818     0.750 to 0.803        0.503 to 0.664
 ========== ================== ===================== ==================
 
-The top's models carry the same arcs from its clock pins and will come from
-``make top-handoff-views`` on its final database. Until then the top's
-insertion is known from flat timing of r08 at the slow corner: 2.62 ns to
-2.78 ns from a channel clock pin to the partitions' registers (budget
-4.6 ns), and 2.46 ns to 2.48 ns for the channel clocks, 1.54 ns for ``pclk``
-and 2.95 ns for ``core_clk`` to the top's own registers (budget 2.7 ns,
-missed by ``core_clk``).
+The top's insertion is taken from flat timing of both levels
+(``make check-flat-timing``) at the slow corner. The table gives the latest
+arrival in ns from the top's clock pin, and the spread of each domain over
+the registers of both levels. For the channel clocks the figures range over
+the four clocks.
+
+==================== ================= ================= =================
+Clock                Top's registers   Partitions'       Spread, both
+                     (limit 2.7 ns)    registers         levels
+                                       (limit 4.6 ns)    (limit 0.5 ns)
+==================== ================= ================= =================
+``ch0_clk`` to       2.440 to 2.485    2.611 to 2.648    0.317 to 0.320
+``ch3_clk``
+``core_clk``         2.710             2.814             0.607
+``pclk``             1.577             none              0.228
+==================== ================= ================= =================
+
+The top's own Liberty views also carry clock tree arcs, but these do not
+agree with flat timing. At the slow corner the maximum arc of ``core_clk`` is
+1.352 ns against the 2.710 ns above, and at the typical corner its minimum
+arc (1.305 ns) is larger than its maximum (0.837 ns). Do not take the top's
+arcs as its insertion. Use the figures above, and at the other corners the
+reference arrivals in the header of each hand-off SDC.
 
 Port budgets
 ------------
@@ -247,9 +274,11 @@ of 3.9 ns means that you deliver ``res_tready`` at most 3.9 ns after the
 ``core_clk`` edge reaches those registers, and a minimum of 0.0 that you hold
 it until that edge. An output maximum of 3.9 ns leaves you the last 3.9 ns
 before the next such edge, your setup included, and a minimum of 0.0 means
-that your capture needs no hold past the edge. The header of each hand-off SDC gives
-that arrival for its corner. Either clock your interface registers at that
-arrival, or take it into your own budget.
+that your capture needs no hold past the edge. The header of each hand-off
+SDC gives that arrival for its corner (at ``slow``, 2.277 ns early and
+2.516 ns late for ``core_clk``, 1.325 ns and 1.464 ns for ``pclk``). Either
+clock your interface registers at that arrival, or take it into your own
+budget.
 
 In ``shift`` every port gets 0.0 ns and 8.0 ns on the clock of its domain at
 25 MHz (chain k with ``chk_clk``, chain 4 and ``res_*`` with ``core_clk``,
@@ -290,42 +319,42 @@ and ``test_mode`` high. ``test_mode`` opens every clock gate and takes each
 reset past its synchronizer, so both resets must stay released while you
 shift.
 
-================= ============ ============================================= ========= ==================
-Chain             Clock        Contents                                      Registers Source
-================= ============ ============================================= ========= ==================
-``mpla_chan`` 0   ``ch_clk``   The partition's channel registers, the 49     2,284     partition build
+================= ============ ============================================= =========
+Chain             Clock        Contents                                      Registers
+================= ============ ============================================= =========
+``mpla_chan`` 0   ``ch_clk``   The partition's channel registers, the 49     2,284
                                falling-edge capture registers first
-``mpla_chan`` 1   ``core_clk`` The partition's readout registers             98        partition build
-``mpla_top`` 0-3  ``chk_clk``  Chain 0 of ``u_chank``, then 45 registers of  2,329     r06
+``mpla_chan`` 1   ``core_clk`` The partition's readout registers             98
+``mpla_top`` 0-3  ``chk_clk``  Chain 0 of ``u_chank``, then 45 registers of  2,329
                                channel k's controller
-``mpla_top`` 4    ``core_clk`` 4,628 registers of the top, then chain 1 of   5,020     r06
+``mpla_top`` 4    ``core_clk`` 4,632 registers of the top, then chain 1 of   5,024
                                ``u_chan0`` to ``u_chan3``
-``mpla_top`` 5    ``pclk``     991 registers of the top                      991       r06
-================= ============ ============================================= ========= ==================
+``mpla_top`` 5    ``pclk``     991 registers of the top                      991
+================= ============ ============================================= =========
 
-``make check-scan`` shifted a pattern through every chain of both levels in
-r08. One register of the partition's chain 0 repeats the bit before it, so a
-pattern through that chain or through top chains 0 to 3 takes one shift cycle
-fewer than the registers it holds, and that register is not tested on its own.
+No chain puts a falling-edge register behind a rising-edge one, so every
+chain shifts in as many cycles as it holds registers. ``make check-scan``
+traced the chains of both levels on their final netlists and shifted a
+pattern 64 bits longer than each chain through it, and every chain returned
+every bit after that number of cycles.
 
 What is not signed off
 ----------------------
 
-Both levels end ``SIGNOFF PASS`` (r05 and r08), but the following stay open,
-as the README lists them:
+In r09 both levels end ``SIGNOFF PASS``, the partition with 28 checks
+passed and the top with 29. Of the project's own checks, flat timing misses
+two ``core_clk`` targets at the slow corner:
 
-- ``core_clk`` misses the skew target across both levels (0.814 ns against
-  0.5 ns) and the insertion target within the top (2.95 ns against 2.7 ns) at
-  the slow corner (r08).
-- Flat timing finds two ``core_clk`` setup misses (-0.050 ns and -0.032 ns,
-  r08) that the top's sign-off, which reads the partition by its timing
-  views, does not.
-- The scan weakness in the partition's chain described above.
-- Utilization after routing is 69.7% in the partition and 61.2% at the top,
-  against the specification's 56%.
-- Neither level has been rebuilt from an empty build folder by
-  ``make signoff``, and the top's final database, views and hand-off
-  constraints have not been produced on commit ``860e0aa``.
-- Front-end equivalence of the whole top is undecided, and four mutants
-  survive the bench.
-- The top's cell count is 2.5 times the specification's estimate.
+- The skew across both levels is 0.607 ns against 0.5 ns.
+- The insertion within the top is 2.710 ns against 2.7 ns.
+
+Every other check of r09 passes. These are flat setup, hold, recovery and
+removal at both corners, the other clocks' skew and insertion, the layout
+check, scan shift, the partition's clock tree check, the four-state check
+and the read-back of the hand-off constraints. Until ``core_clk`` meets both
+targets the design is not signed off, and the views above are those of the
+r09 database.
+
+The comparison of the two Verilog front ends is not part of ``make signoff``.
+It proves that they read the partition alike and leaves the whole top
+undecided.

@@ -164,15 +164,22 @@ and its TopMetal1 straps run the full height on the partitions' strap pitch,
 so that the chip's TopMetal2 crosses one continuous set.
 
 Utilization is the standard-cell area (fill and decap excluded) over the core
-area less the SRAM and partition outlines and the plain channels. It is 56%
-at both levels. The static IR drop limit of 3% per rail is shared, 1.5% to
-the partition and 1.5% to the top, because the two drops add.
+area less the SRAM and partition outlines and the plain channels. The 56% is
+a die-cost figure: each level is floorplanned at 56%, and its die may never
+be larger than the outline in which the signed-off standard cells fill 56%
+of that free area (1,557,000 um2 for the partition and 7,677,000 um2 for the
+top). Scan, the clock trees, repair buffers and antenna diodes then raise
+the final density above 56%. That density is reported beside the floorplan
+figure and is not a miss. The static IR drop limit of 3% per rail is shared,
+1.5% to the partition and 1.5% to the top, because the two drops add.
 
-Sizes follow from the synthesized areas. The partition's standard cells
-take 178,054 um2 at floorplan, so at 56% the core less the four bank
-outlines (4 x 264,167 um2) must be 178,054 / 0.56 = 318,000 um2. With the
-row of banks 2,775.84 um wide, the core is 495.18 um tall, which leaves a
-strip of about 100 um under the banks' keep-out, and the die is
-2,785.44 um x 502.74 um. The top stacks four such partitions with three
-channels of at most 25 um, about 2,090 um of height, and its east region
-takes the width that its own cell area needs at 56%.
+Sizes follow from the synthesized areas. The partition synthesizes to
+8,856 cells and 174,393 um2, and with its tie cells split (one per pin
+group, so that no tie net crosses the die) to 212,985 um2 at floorplan. At
+56% the core less the four bank outlines (4 x 264,167 um2) must be
+380,330 um2. With the row of banks 2,775.84 um wide, the core is 137 rows,
+2,774.88 um x 517.86 um, which leaves a strip of about 120 um under the
+banks' keep-out, and the die is 2,784.48 um x 525.42 um (1,463,021 um2). The
+top stacks four such partitions with three channels of at most 25 um, about
+2,180 um of height, and its east region takes the width that its own cell
+area needs at 56%. Its die is 3,462.72 um x 2,181.06 um (7,552,400 um2).

@@ -21,6 +21,8 @@ r06      mpla_top     sign-off       -1.57  -9.10  -0.04  0        0     827,646
 r07a     mpla_top     sign-off       -0.30  -0.98  +0.00  0        0     817,841   r07_top_channels_eco (routed)
 r07      mpla_top     sign-off       -0.06  -0.16  +0.00  0        0     817,710   r07_top_channels_eco (ECO)
 r08      mpla_top     sign-off       +0.02  0.00   +0.01  0        0     816,631   r08_top_eco_clock_trim (SIGNOFF PASS)
+r09c     mpla_chan    sign-off       +1.37  0.00   +0.06  0        0     265,254   r09_clean_signoff (SIGNOFF PASS)
+r09      mpla_top     sign-off       +0.05  0.00   +0.07  0        0     817,550   r09_clean_signoff (SIGNOFF PASS)
 ======== ============ ============== ====== ====== ====== ======== ===== ========= =============================
 
 The r02 area includes the two top SRAMs (129,200 um2). The r04 WNS is that of the

@@ -1,9 +1,11 @@
 name,figure,value
 mpla_chan,bench_fit_cycles,9185
 mpla_chan,bench_predict_per_clock,1
-mpla_chan,bench_restart_latency_max,5
+mpla_chan,bench_restart_latency_apb_max,6
+mpla_chan,bench_restart_latency_max,2
 mpla_chan,bench_samples_per_clock,4
-mpla_chan,bench_stop_latency_max,3
+mpla_chan,bench_stop_latency_apb_max,4
+mpla_chan,bench_stop_latency_max,0
 mpla_chan,cell_area_um2,265254
 mpla_chan,core_area_um2,1.437e+06
 mpla_chan,die_area_um2,1.46302e+06
@@ -19,19 +21,21 @@ mpla_chan,timed_endpoints,15734
 mpla_chan,wire_length_um,1.05636e+06
 mpla_top,bench_fit_cycles,9185
 mpla_top,bench_predict_per_clock,1
-mpla_top,bench_restart_latency_max,5
+mpla_top,bench_restart_latency_apb_max,6
+mpla_top,bench_restart_latency_max,2
 mpla_top,bench_samples_per_clock,4
-mpla_top,bench_stop_latency_max,3
-mpla_top,cell_area_um2,816631
+mpla_top,bench_stop_latency_apb_max,4
+mpla_top,bench_stop_latency_max,0
+mpla_top,cell_area_um2,817550
 mpla_top,core_area_um2,7.50536e+06
 mpla_top,die_area_um2,7.5524e+06
 mpla_top,excepted_endpoints,4646
 mpla_top,exceptions,24
-mpla_top,hold_slack_ns,0.012714
+mpla_top,hold_slack_ns,0.068232
 mpla_top,max_delays_ns,33
 mpla_top,period_ns,10
-mpla_top,power_mw,74.5702
-mpla_top,setup_slack_ns,0.021619
-mpla_top,synth_cells,37969
-mpla_top,timed_endpoints,27316
-mpla_top,wire_length_um,3.01447e+06
+mpla_top,power_mw,76.2015
+mpla_top,setup_slack_ns,0.050687
+mpla_top,synth_cells,37983
+mpla_top,timed_endpoints,27336
+mpla_top,wire_length_um,3.03009e+06
