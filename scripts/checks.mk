@@ -5,7 +5,7 @@ NUM_CORES ?= 3
 CHECKS_CHAN ?= build/mpla_chan
 CHECKS_TOP ?= build/mpla_top
 
-.PHONY: check-scan check-scan-fault check-scan-order-fault check-flat-timing check-layout
+.PHONY: check-scan check-scan-fault check-scan-order-fault area-breakdown check-flat-timing check-layout
 
 # Shift a pattern through every chain of both levels' final netlists
 check-scan:
@@ -32,6 +32,12 @@ check-scan-order-fault:
 	grep -q '^FAIL scan: chain 0 shifts 3 registers in 2 cycles, with 1 falling-edge' build/checks/scan_order.log
 	! grep -q '^FAIL scan: chain 1' build/checks/scan_order.log
 	grep -q '^SCAN FAIL$$' build/checks/scan_order.log
+
+# Break the partition's cell area down by kind at each stage
+area-breakdown:
+	PROJECT_ROOT=$(CURDIR) AREA_NETLIST=$(CHECKS_CHAN)/1_synth.v \
+	  AREA_DATABASES="$(foreach stage,2_floorplan 3_gpl 4_cts 5_route 6_final,$(CHECKS_CHAN)/$(stage).odb)" \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/area_breakdown.tcl
 
 # Time the routed top and its four partitions flat, at the slow and fast corners
 check-flat-timing:
