@@ -9,9 +9,13 @@ review, also made by reading, after the plan was fixed. Row R11 records a
 change of the plan that a flow run called for. Rows T1 to T8 come from a
 review, by reading, of the changes made during closure (the boundary
 register in the readout, the ``core_clk`` tree plan and the scan shift
-check) and of row R11. The "covered by"
-column names a bench run (``+test=NAME`` of the top-level testbench) or a flow
-run recorded in runs/. The status of each cover is kept in the README.
+check) and of row R11. Rows T9 to T15 come from a review of the plan's
+later change (the partitions' ``core_clk`` pins on buffers of their own, the
+window's allowance for routing and the weighting of late groups), made by
+reading and by cases worked with the kit's cell and wire figures. The
+"covered by" column names a bench run (``+test=NAME`` of the top-level
+testbench) or a flow run recorded in runs/. The status of each cover is
+kept in the README.
 
 .. list-table::
    :header-rows: 1
@@ -306,3 +310,137 @@ run recorded in runs/. The status of each cover is kept in the README.
        hold the top memories' orientation in the CI check of the flow's
        settings.
      - top detailed route, DRC and LVS in sign-off; CI settings check
+   * - T9
+     - The plan no longer stops when the partitions' own registers spread
+       beyond the skew limit. The window keeps every pair that includes a
+       top register within 0.45 ns after the allowances for routing, but
+       the check on the partitions' spread was dropped. Where the skew limit
+       sets the top of the window, the window is empty only when the
+       partitions spread more than 2 x 0.5 - 2 x 0.05 - 0.10 - 0.03 =
+       0.77 ns. With the partitions' registers at 2.00 to 2.60 ns the window
+       is 2.18 to 2.35 ns, and the plan reports it met with a domain spread
+       of 0.60 ns. With no partition pin timed, the window falls back to
+       2.23 to 2.55 ns from the insertion limit alone, and the stage goes
+       on.
+     - serious
+     - Restore the error for a partition spread above 0.45 ns less the
+       partitions' allowances, require exactly four timed partition pins,
+       and report the plan as met only when the domain's spread is within
+       0.45 ns. Taken in part: the plan stops when the partitions spread
+       more than 0.45 ns or no partition pin is timed. The met report is
+       unchanged.
+     - tree stage plan report; flat timing script at both corners
+   * - T10
+     - ``clock_route_growth_partition`` is one value added to both the
+       partitions' earliest and latest arrival, so it cannot cover
+       partitions that come earlier once routed, and a larger value raises
+       the top of the window. Earlier is the likely direction. The placement
+       estimate prices the root net at the kit's clock wire figures of
+       2.49 ohm/um and 0.145 fF/um, while Metal3 and Metal4 have 1.54 and
+       0.63 ohm/um. With the root buffer at mid-height 270 um east of the
+       pins, the wire delay to the four pins is 0.31 to 0.38 ns in the
+       estimate, 0.19 to 0.24 ns on Metal3 and 0.08 to 0.10 ns on Metal4.
+       If the partitions' earliest register comes 0.2 ns earlier, the plan
+       allows the top's latest register 0.65 ns after it. The three
+       allowances equal the changes measured on one run, with no headroom,
+       and the trims and pads that the plan picks depend on the window they
+       set, so another run need not repeat them.
+     - serious
+     - Give the partitions an early and a late allowance, the early one
+       taken off the top of the window, and size all allowances with
+       headroom from more than one run. Check the routed ``core_clk``
+       domain before the ECO, as T3 asked.
+     - flat timing script at both corners on the routed top
+   * - T11
+     - The root is the last ``sg13g2_buf_*`` cell found among the clock
+       port's loads. Neither its uniqueness nor its place in the tree is
+       checked, so if the builder or its net repair leaves more than one
+       buffer on the port net (a repeater near the port, or the roots of
+       separate macro and register trees), the pins hang on whichever comes
+       last. The root net gains four loads with no check against the kit's
+       fanout limit of 8 (``default_max_fanout`` of both corner libraries),
+       although the trim step checks that limit. Above 8 loads, the tree
+       stage's split after the plan puts a new buffer ahead of every load
+       of the root net, so the arrivals that set the window move by about
+       one buffer delay, unequally per group, and nothing checks them
+       again.
+     - minor
+     - Take the root from the builder's tree and require exactly one. Check
+       the root net's fanout in the plan, or hang the four pin buffers on
+       one buffer of their own. Recompute the windows after the split and
+       the memories' buffers. Taken in part: the plan stops if the root
+       net would drive more than 8 loads. The root is still the last buffer
+       on the port's net.
+     - tree stage plan report; sign-off fanout check
+   * - T12
+     - The root net now runs to four pins spread over about 1,650 um of
+       height (partition pitch at most 550 um). This was worked with the
+       estimate's clock wire figures and a ``sg13g2_buf_16`` input of
+       0.016 pF on each pin. With the root at mid-height 270 um east of the
+       pins, the pins differ by 0.08 ns, the net carries 0.34 pF of wire and
+       pin buffers, and the far pins' slew (about twice the wire delay) is
+       0.7 to 0.8 ns. With the root near the ``core_clk`` port, 630 um east
+       of the pins at ``u_chan3``'s height, the wire delay runs from 0.55 ns
+       at ``u_chan3`` to 1.17 ns at ``u_chan0``, a pin skew of 0.62 ns,
+       above the skew limit on its own, and the slew at ``u_chan0`` nears
+       the kit's 2.5074 ns. A pin buffer's slow delay at light load rises
+       from 0.08 ns at a sharp input to 0.28 ns at a 0.64 ns input slew,
+       which adds to the skew. The flow's estimate uses one set of wire figures
+       for both corners, while buffer delays fall by about 2.2 times at the
+       fast corner. The partitions therefore move against the top's
+       registers by about 0.34 x (1 - 1/2.2) = 0.19 ns between corners,
+       which the slow-corner plan does not see.
+     - minor
+     - Feed the four pin buffers through a balanced trunk from one buffer
+       placed at the middle of the pins' column, and report each pin's
+       arrival and slew at both corners in the plan report.
+     - tree stage plan report; flat timing script at both corners
+   * - T13
+     - Feeding the partitions earlier does not by itself change the hold of
+       their ports, since the window follows the partitions. Two things do
+       change. The root buffer is now the only clock path that a partition
+       shares with the top's registers, where the pins shared leaves and
+       delay buffers with them before. Under the sign-off's 5% OCV, with
+       about 2 ns of unshared path on each side at the slow corner, the
+       boundary paths lose about 0.05 x (2 + 2) = 0.2 ns to derating that
+       common path removal no longer credits, and about half that at the
+       fast corner. Where the skew limit sets the window, it runs from the
+       partitions' earliest register plus 0.03 ns to plus 0.35 ns, so
+       every top register is clocked after that register, and paths from
+       partition outputs (``rd_*`` records, the ``core_clk`` scan out) into
+       top registers face up to 0.45 ns of clock skew against hold after
+       routing. The hold repair after the plan pads them, but the count of
+       those cells and their cost in setup were not measured.
+     - minor
+     - Report the fast-corner hold slack and the hold cells added on paths
+       between partition ports and top ``core_clk`` registers, at the tree
+       stage and after routing.
+     - sign-off timing at both corners; tree stage reports
+   * - T14
+     - A late excess counts twice because it costs both targets, but while
+       the partitions' earliest register comes before 2.2 ns the skew limit
+       alone sets the top of the window, so a late excess costs the skew
+       only, as an early shortfall does. The weight decides only when the
+       window is narrower than a delay step. The window is 0.32 ns wide
+       while the partitions spread 0.45 ns or less and start before 2.2 ns,
+       and the largest step (``sg13g2_dlygate4sd2_1`` to
+       ``sg13g2_dlygate4sd3_1``) is 0.28 to 0.32 ns at the slow corner and
+       light load, no wider than that window. In the narrower window of
+       T9's case (0.17 ns), a group 0.05 ns early whose next step lands
+       0.03 ns late now stays early, which leaves the domain 0.02 ns wider
+       than the step would.
+     - minor
+     - Weight both excesses alike unless the insertion limit sets the top
+       of the window, or judge each step by the domain spread it leaves.
+     - tree stage plan report
+   * - T15
+     - The tree stage balances the top's ``core_clk`` registers against the
+       partitions' mean before the plan moves the pins about 0.4 ns
+       earlier, so it keeps delay buffers for an arrival that no longer
+       exists, and its balance report describes a tree that is then
+       changed. The plan's trim takes such buffers out only where the
+       merged net stays within eight loads, and a miss is only printed.
+     - minor
+     - Feed the partitions' pins before the balance step, or leave
+       ``core_clk`` out of that step.
+     - tree stage balance and plan reports

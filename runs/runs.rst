@@ -23,9 +23,13 @@ r07      mpla_top     sign-off       -0.06  -0.16  +0.00  0        0     817,710
 r08      mpla_top     sign-off       +0.02  0.00   +0.01  0        0     816,631   r08_top_eco_clock_trim (SIGNOFF PASS)
 r09c     mpla_chan    sign-off       +1.37  0.00   +0.06  0        0     265,254   r09_clean_signoff (SIGNOFF PASS)
 r09      mpla_top     sign-off       +0.05  0.00   +0.07  0        0     817,550   r09_clean_signoff (SIGNOFF PASS)
+r10a     mpla_chan    sign-off       +1.37  0.00   +0.05  0        0     247,666   r10a_chan_area_variants (timing only)
+r10      mpla_top     route, flat    +0.10  0.00   +0.05  0        0     -         r10_top_partition_clock_pins
 ======== ============ ============== ====== ====== ====== ======== ===== ========= =============================
 
-The r02 area includes the two top SRAMs (129,200 um2). The r04 WNS is that of the
+The r10 figures are the flow's own after its ECO stage, as the run was
+judged by flat timing alone; r10a is the best variant of the partition's
+area runs, timed by sign-off's ``--only timing``. The r02 area includes the two top SRAMs (129,200 um2). The r04 WNS is that of the
 worst clock (the sample bus on ``ch*_clk`` with ideal clocks), and its TNS is
 the sum over all clocks. ``core_clk`` alone is at -0.043 ns. The r04 hold is
 an estimate before the clock tree. The r05 figures are sign-off's, from the run that

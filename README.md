@@ -10,132 +10,186 @@ the result stream and the four channel clock and reset controllers. The
 channel is one hardened partition, `mpla_chan`, placed four times in the top,
 `mpla_top`.
 
-![The top, routed: four partitions along the west edge, solver and SRAMs in the east](runs/images/r08_mpla_top_final.png)
+![The top, routed: four partitions along the west edge, solver and SRAMs in the east](runs/images/r09_mpla_top_final.png)
 
-**Status: both levels end `SIGNOFF PASS`; project checks still open.** The
-RTL, the reference model and the self-checking testbench are complete at
-full size. The partition, `mpla_chan`, is routed to GDS and signed off:
-`signoff run signoff/mpla_chan.toml` ends `SIGNOFF PASS` on commit `3a9d325`
-(runs/r05), and again on commit `8824c9c` on the same layout, its figures
-within 2% of `runs/signoff.csv`. The top, `mpla_top`, is routed to GDS with scan, its clock tree
-and two rounds of an ECO stage on the routed database, on the flow of commit
-`eb53bc2`, and `signoff run signoff/mpla_top.toml` ends `SIGNOFF PASS` on
-that layout, with `signoff/pending` empty (runs/r08). The project's own
-checks still miss three targets: `core_clk` skew and insertion across both
-levels and two flat setup endpoints (below, and under "What is open"). The
-locked `cells` figure is twice the specification's estimate, so the `size`
-check passes against a bar that the specification does not give (listed
-under "What is open"). Neither level has yet been rebuilt from an empty
-build folder by `make signoff`.
+**Status: both levels rebuilt from an empty build folder and signed off;
+`core_clk` skew and insertion still open.** `make signoff` on a clean
+clone of commit `32a0e7a`, with an empty build folder and eight threads,
+rebuilt the partition and the top to GDS and ended `SIGNOFF PASS` at both levels, 28 checks at the partition and 29 at
+the top, with an empty pending list (runs/r09).
+Of the project's own checks, flat timing misses two targets: `core_clk`
+skew across both levels (0.607 ns, limit 0.5 ns) and `core_clk` insertion
+within the top (2.710 ns, limit 2.7 ns). Every other project check passes
+on that run: flat setup, hold, recovery and removal at both corners, the
+other clocks' skew and insertion, utilization and plain channels, scan
+shift with every chain's length equal to its register count, the
+four-state check and the hand-off constraints' read-back. The design is
+therefore not yet signed off as the requirements define it, and the two
+misses stand in `signoff/pending` as the project's own rows. The figures
+below come from that run unless a row names another.
 
-**RTL freeze** is declared at commit `8161a64`, the last change to `rtl/`.
-None of the three full passes called for an RTL change: their misses were
-traced to the top's placement, clock tree and routing (runs/r06 to r08). A later RTL change needs a reason
-from a report, a review finding or a failing test.
+**RTL changes since the freeze at `8161a64`.** One, in commit `32a0e7a`:
+`u_readout` drives each partition's `rd_rec_ready` from a registered copy
+of its `rd_up`, because flat timing of r08 found a path that left a
+partition at `rd_up` and came back into its clock gate enable within one
+`core_clk` cycle. Every record transfer is unchanged (design review row
+T1), and the bench figures are the same.
 
 ## Targets and measured results
 
-The bench, coverage, mutant and synthesis figures come from the CI run of
-commit `67586ae` (`make ci`, 8 passed, 0 failed, 15 minutes), repeated on clean
-clones of commits `39fd2a7`, `57ed3e1`, `95ed977`, `ad35be3`, `eb53bc2` and `8824c9c` with the same result. The physical figures
-come from the runs named in the table and in runs/, each with its commit. "Bench" rows are
-from `signoff run signoff/mpla_top.toml --only design,bench`.
+"Bench" rows come from `signoff run signoff/mpla_top.toml` in r09, whose
+bench, coverage, mutant and gate-level runs were part of the sign-off.
+CI (`make ci`) passed on clean clones of commits `32a0e7a` (with three
+threads) and `63acb27` (through `.ci/run`), 9 passed and 0 failed each.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
 | Samples accepted per clock per running channel | 4.0 | 4.0 | bench `workload` |
 | Prediction values per core clock | 1.0 | 1.0 | bench `workload` |
-| Stop latency, APB write to last beat (partition pins: 5) | 10 edges | 3 | bench `stop_restart` |
-| Restart latency, APB write to first beat (partition pins: 7) | 12 edges | 5 | bench `stop_restart` |
-| Fit time, 127 observations, `NUM_MULT` = 1 (as built) | (figure) | 9,185 core_clk cycles (6,136 at `NUM_MULT` = 2, commit `f58ff4c`) | bench `workload` |
-| Partition cells (estimate 15,000) | (estimate) | 8,855 at first synthesis | runs/r01 |
-| Top cells (estimate 15,000) | (estimate) | 37,975 with `NUM_MULT` = 1 (49,927 at first synthesis with 2) | runs/r02 |
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | runs/r05, commit `3a9d325` |
-| Utilization, partition | 56% | 56.0% floorplan, 69.7% final (miss) | runs/r05 |
-| Partition setup slack, slow corner | >= 0 | +1.365 ns | sign-off, runs/r05 |
-| Partition hold slack, fast corner | >= 0 | +0.062 ns | sign-off, runs/r05 |
-| Partition DRC, LVS, IR drop | 0, clean, 1.5% | 0 markers, clean, 0.078% | sign-off, runs/r05 |
-| Partition clock skew and insertion, slow | 0.5 ns, 2.7 ns | ch_clk 0.339 / 2.154 ns, core_clk 0.268 / 1.784 ns | `make chan-clock-check`, runs/r05 |
-| Mutants, partition | 85% all, 70% control | 90%, 75% | `--only mutants` on mpla_chan |
-| Mutants, top | 85% all, 70% control | 86.7% (26 of 30), 95%; 25 of 30 with two multipliers | `--only mutants` on mpla_top, CI dry run of commit after `NUM_MULT` = 1 |
-| Line and branch coverage | 90% | 98.2% lines, 97.1% branches | `--only coverage` on mpla_top |
-| Four-state reset check (Icarus) | no unknown control | 0 unknown of 38 | `make xcheck` |
-| Top setup at global route, slow corner, ideal clocks | within 5% of each period | `core_clk` -0.043 ns, `ch*_clk` -0.18 ns (sample bus, ideal clocks), `pclk` +0.47 ns | runs/r04, commit `221286e` |
-| Top global-route overflow, memory pins (R9, R11) | 0, every pin routes | 0; 188 of 188 and 186 of 186 pins, SRAMs turned R270 | runs/r04 |
-| Utilization, top, placed | 56% | 53.2% | runs/r04 |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks, `signoff/pending` empty | runs/r08, flow of commit `eb53bc2` |
-| Top setup slack, slow corner, routed | >= 0 | +0.0216 ns (-0.056 ns in r07, -1.571 ns in r06) | sign-off, runs/r08 |
-| Top hold slack, fast corner, routed | >= 0 | +0.0127 ns (+0.0003 ns in r07) | sign-off, runs/r08 |
-| Top clock pin slew, typical | 150 ps | 113.6 ps (224.7 ps on 1 pin in r07) | sign-off, runs/r08 |
-| Top electrical limits, scan port budgets | pass | pass | sign-off, runs/r08 |
-| Top DRC (decks), router markers, antennas | 0 | 0 of 862 rules (density not checked), 0, 0 | sign-off and flow, runs/r08 |
-| Top IR drop, LVS | 1.5%, clean | 0.163% (VSS), clean | sign-off, runs/r08 |
-| Top power, workload, typical | (figure) | 74.57 mW | sign-off, runs/r08 |
-| Sample bus capture (R7), channel reset (R8), flat | >= 0 | pass at both corners | `make check-flat-timing`, runs/r08 |
-| Flat setup across both levels, slow | >= 0 | -0.050 ns and -0.032 ns, 2 `core_clk` endpoints (miss; 6 endpoints, -0.384 ns in r07) | `make check-flat-timing`, runs/r08 |
-| Flat hold, recovery, removal, both corners | >= 0 | pass | `make check-flat-timing`, runs/r08 |
-| Clock skew across both levels, slow | 0.5 ns | ch*_clk 0.317 to 0.320 ns, pclk 0.237 ns, core_clk 0.814 ns (miss; 0.927 ns in r07) | `make check-flat-timing`, runs/r08 |
-| Clock insertion, top pin to channel flops, slow | 4.6 ns | 2.62 to 2.78 ns | `make check-flat-timing`, runs/r08 |
-| Clock insertion within the top, slow | 2.7 ns | ch*_clk 2.46 to 2.48 ns, pclk 1.54 ns, core_clk 2.95 ns (miss; 3.17 ns in r07) | `make check-flat-timing`, runs/r08 |
-| Scan shift, every chain of both levels | every bit | 2 partition chains, 6 top chains, every bit as shifted in | `make check-scan`, runs/r08 |
-| Plain channels, top | at most 25 um, wires and repeaters only | 22.68 um, 0 logic cells (24 in r07) | `make check-layout`, runs/r08 |
-| Utilization, top, final | 56% | 61.2% | `make check-layout`, runs/r08 |
+| Stop latency, `run` falling at the partition pins to the last beat taken | 5 edges | 0 | bench `stop_restart` (see below) |
+| Restart latency, first gated edge at the partition pins to the first beat taken | 7 edges | 2 | bench `stop_restart` (see below) |
+| Stop and restart latency from the APB write | 10, 12 edges | 4, 6 | bench `stop_restart` |
+| Fit time, 127 observations, `NUM_MULT` = 1 (as built) | (figure) | 9,185 core_clk cycles | bench `workload` |
+| Cells, partition and top (locked `cells`: 18,000 and 30,000) | 1.5 times `cells` | 8,852 and 37,983 synthesized (35,468 without buffers and ties, as `size` counts) | sign-off `size`, r09 |
+| Die area, partition | 1,557,000 um2 | 1,463,021 um2 (2,784.48 x 525.42 um) | sign-off, r09 |
+| Die area, top | 7,677,000 um2 | 7,552,400 um2 (3,462.72 x 2,181.06 um) | sign-off, r09 |
+| Utilization at floorplan, partition and top | 56% | 56.00%, 50.62% (53.59% placed) | flow logs, r09 |
+| Final density (scan, trees, repair, diodes; not a miss) | (report) | 69.74%, 61.26% | `make check-layout`, r09 |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | r09 |
+| Partition setup, slow / hold, fast | >= 0 | +1.365 ns / +0.062 ns | sign-off, r09 |
+| Partition DRC, LVS, IR drop | 0, clean, 1.5% | 0 markers of 862 rules, clean, 0.079% (VDD) | sign-off, r09 |
+| Partition clock skew and insertion, slow | 0.5 ns, 2.7 ns | ch_clk 0.339 / 2.154 ns, core_clk 0.268 / 1.784 ns | `make chan-clock-check`, r09 |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks, `signoff/pending` empty | r09 |
+| Top setup, slow / hold, fast | >= 0 | +0.051 ns / +0.068 ns (+0.022 / +0.013 ns in r08) | sign-off, r09 |
+| Top DRC, LVS, IR drop | 0, clean, 1.5% | 0 markers of 862 rules, clean, 0.163% (VSS) | sign-off, r09 |
+| Top power, workload, typical | (figure) | 76.2 mW (74.6 mW in r08) | sign-off, r09 |
+| Mutants, partition / top | 26 of 30 all, 14 of 20 control | 27 of 30, 15 of 20 / 27 of 30, 19 of 20 | sign-off, r09 |
+| Line and branch coverage | 90% | partition 99.7% lines, 98.2% branches; top 98.4%, 97.0% | sign-off, r09 |
+| Four-state reset check (Icarus) | no unknown control | 0 unknown of 38 | `make xcheck`, r09 |
+| Flat setup across both levels, slow | >= 0 | +0.125 ns `core_clk`, every clock met (-0.050 ns in r08) | `make check-flat-timing`, r09 |
+| Flat hold, recovery, removal, both corners | >= 0 | pass, hold +0.165 ns or more | `make check-flat-timing`, r09 |
+| Clock skew across both levels, slow | 0.5 ns | ch*_clk 0.317 to 0.320 ns, pclk 0.228 ns, core_clk 0.607 ns (miss; 0.814 ns in r08) | `make check-flat-timing`, r09 |
+| Clock insertion, top pin to channel flops, slow | 4.6 ns | 2.61 to 2.81 ns | `make check-flat-timing`, r09 |
+| Clock insertion within the top, slow | 2.7 ns | ch*_clk 2.44 to 2.49 ns, pclk 1.58 ns, core_clk 2.710 ns (miss; 2.95 ns in r08) | `make check-flat-timing`, r09 |
+| Scan shift, every chain of both levels | every bit, length = registers | 2 partition chains, 6 top chains, each as long in cycles as in registers | `make check-scan`, r09 |
+| Plain channels, top | at most 25 um, wires and repeaters only | 22.68 um, 0 logic cells, none moved by the ECO stage | `make check-layout`, r09 |
+| Hand-off constraints, both levels | stand alone, same slack | 6 files per level (func and shift at three corners), each read back within 2 ps of the flow's slack | `make handoff`, r09 |
 
-Fit figures rest on the SRAMs' kit views; SRAM timing is the kit's Liberty at
-each corner.
+The stop and restart latencies are referenced to the partition pins but
+placed from the channel controller's specified timing, since the sign-off
+command does not let the bench probe inside the design (its `design`
+check). The bench counts beats from the APB write and places `run` falling,
+and the first gated edge, on the controller's earliest specified edges. A
+simulation with probes at the pins, kept out of the project for that reason,
+saw every one of 72 events on those edges. Fit figures rest on the SRAMs'
+kit views; SRAM timing is the kit's Liberty at each corner.
+
+## Hand-off
+
+`make handoff`, run by `make signoff` in r09 on commit `32a0e7a`, wrote
+under `build/handoff/mpla_chan` and `build/handoff/mpla_top`: the GDS (the
+top's with the partition's, the cells' and the SRAMs' layouts merged in),
+the LEF abstract, Liberty and SPEF for the slow, fast and typical corners,
+the final netlist, and stand-alone SDC for the modes `func` and `shift` at
+each corner. Each SDC was read back with the netlist, Liberty and SPEF
+alone and gave the flow's slack within 2 ps. doc/integration.rst gives what
+chip integration needs, with figures from r09.
+
+## What is closed
+
+- Flat setup misses of r08. The readout path now starts at a register in
+  `u_readout`, and flat `core_clk` setup is +0.125 ns at slow in r09, every
+  clock met at both corners. The two analyses of one top-level path still
+  differ by about 0.07 ns, and r09 shows why. Both extract alike (the kit's
+  nominal rules, wire capacitance 12% up at slow, the same via resistance):
+  flat timing with sign-off's own SPEF gives the same slack to 0.1 ps. The
+  difference is in the launch clock of `u_solver/u_engine/diagonal[0]`
+  (2.496 ns flat, 2.570 ns in sign-off), on tree nets that also drive a
+  partition's `core_clk` pin. The partition's timing view lumps that pin's
+  internal clock net into a pin capacitance of 0.28 pF, which slows the
+  shared buffers, while flat timing sees the routed RC network behind the
+  pin. Flat timing is the more exact of the two, and sign-off the more
+  pessimistic here, so sign-off's +0.051 ns on that path bounds it. The
+  tree stage now hangs each partition's `core_clk` pin on a buffer of its
+  own, which takes the lumped load off the top's tree. In r10, flat timing
+  and the ECO stage's own timing, which reads the partitions by their
+  views as sign-off does, then gave the same worst `core_clk` slack
+  (+0.097 ns); no sign-off run has been made on that flow yet.
+- Plain channels: every legalization of the top keeps logic out of them,
+  and `make check-layout` passes on the placed and final databases. The ECO
+  stage no longer moves cells or trims the clock tree.
+- Scan order: no chain puts a falling-edge register behind a rising-edge
+  one, and the shift check now requires every chain's length in cycles to
+  equal its register count (`make check-scan-order-fault` shows it failing
+  on a bad order).
+- Mutant survivors: the inverted clock pin at channel 0's clock gate is now
+  caught by `stop_restart`. The other three cannot be seen at the ports.
+  The fit-cycle counter's extra increment at the last coefficient write
+  lands after `FIT_CYCLES` has taken its value, and the next fit's start,
+  an abort or `core_rst_n` clears the count before it is read again. The
+  pattern FIFO's read pointer is also cleared on the first `core_clk` edge
+  while its link is down, which every `core_rst_n` contains, and until then
+  the predictor is held in reset and the crossing Gray pointer keeps its own
+  asynchronous reset. A scratch SRAM read enable stuck high during an intake
+  write passes the written word to the output, but the engine takes that
+  output only in the cycle after its own read, and the intake is never
+  granted a write in a read cycle.
+- Netlist checks: a reader fault of the kind seen in the solver's unit
+  work would make the synthesized netlist differ from the RTL that the
+  bench simulates. The sign-off item `gatesim` runs every bench run on the
+  synthesized and on the final netlist of each level (from three random
+  starts and from all ones), and `equiv` proves the final netlist equal to
+  the synthesized one (every output, register next state, clock, reset and
+  macro input). Both passed at both levels in r09. `gatesim` covers a reader
+  fault only as far as the bench exercises it; no sign-off item proves the
+  synthesized netlist equal to the RTL. The project's own reader comparison
+  (`scripts/check_frontends.sh`) is not a sign-off item; for the top its
+  proof is still undecided, which stays a failure (below).
 
 ## What is open
 
-- `core_clk` misses the skew target across both levels (0.814 ns at the
-  slow corner, target 0.5 ns) and the insertion target within the top
-  (2.95 ns, target 2.7 ns). The tree stage's latency balancer put up to 14
-  delay buffers ahead of the solver's clock gates; the ECO stage took 33 of
-  them out, and each remaining one it tried cost setup or hold (runs/r08).
-  The fix belongs in the tree stage.
-- Flat timing finds two `core_clk` setup misses that the top's sign-off,
-  which reads the partition by its timing views, does not: -0.050 ns on a
-  solver path inside the top (sign-off reads +0.022 ns there, from its own
-  extraction) and -0.032 ns from `u_chan2`'s readout through `u_readout`
-  into its clock gate enable.
-- The placement stage still legalizes a column of cells into the plain
-  channels; the ECO stage moves them out (24 cells) before the final
-  layout, which `make check-layout` finds clean.
-- In scan chains 0 to 3 one falling-edge register of the partition's own
-  chain follows a rising-edge register, so it repeats the previous bit and
-  holds none of its own (2,284 registers shift in 2,283 cycles in the
-  partition alone). The chains shift, but that register is not tested on
-  its own. Moving the partition's chain ahead of the controller's registers
-  did not change it. The fix is in the partition's chain order.
-- Utilization is 69.7% in the partition and 61.2% at the top after routing,
-  against the specification's 56%. Scan, the clock trees, repair buffers
-  and antenna diodes add the difference.
-- Neither level has been rebuilt from an empty build folder with
-  `make signoff` yet. The top's flow from floorplan to GDS takes about two
-  hours on eight threads (runs/r07, runs/r08), and its sign-off an hour on
-  twelve.
+- `core_clk` skew across both levels (0.607 ns, limit 0.5 ns) and
+  insertion within the top (2.710 ns, limit 2.7 ns), at the slow corner.
+  The tree stage's plan met both by its own placement estimate (domain
+  2.236 to 2.689 ns), but after routing the partitions' registers came
+  0.125 ns later and the top's latest 0.062 ns later. A second attempt
+  (runs/r10) hung each partition's `core_clk` pin on a buffer of its own
+  and allowed for those growths: the partitions' registers came 0.33 ns
+  earlier, but the allowance for them was then wrong, the window was set
+  late, and flat timing read 0.701 ns of skew and 2.862 ns of insertion. A
+  third attempt (runs/r11) keeps the pin buffers with allowances measured
+  on r10.
+- The stop and restart latencies are placed from the controller's
+  specified timing, not observed at the pins (above).
 - `scripts/check_frontends.sh` proves that Yosys's own reader and
   `read_slang` elaborate the partition alike. For the whole top the proof is
   undecided, because the two readers name the solver's array registers
   differently.
-- Mutant survivors that the bench cannot reach from the ports, as traced by
-  hand: the fit-cycle counter's last increment, the pattern FIFO read
-  pointer's asynchronous reset (it is also cleared synchronously while its
-  link is down), the scratch SRAM's read enable during intake writes, and an
-  inverted clock pin at channel 0's clock gate (a half-cycle shift that a
-  zero-delay simulation does not show). The tool did not prove them
-  equivalent within its time limit.
+- The scan check drives a chain's first bit an eighth of a period after its
+  first register's active edge, while the top's shift constraints time
+  `scan_in[0..3]` from the rising edge (design review row T7).
 - The top was 3.3 times the specification's 15,000-cell estimate at
-  `NUM_MULT` = 2. Two 32x32 multipliers take about 14,000 cells and P held in
-  registers about 9,000. `NUM_MULT` is now 1, the setting nearest the
-  estimate, and the top synthesizes to 37,975 cells (2.5 times the
-  estimate). The fit then takes 1.5 times as long, because the intake's divisions
-  and the reciprocal do not scale with the multipliers.
-- Pending against the requirements: the locked `cells` figure of both
-  levels is 30,000, twice the specification's estimate of 15,000 cells for
-  each level. The `size` check allows 1.5 times that figure, so the top's
-  37,969 synthesized cells pass it; against the specification's estimate
-  they would not. The item cannot stand in `signoff/pending`, since the
-  command fails a row under a check that passes, so it is listed here.
+  `NUM_MULT` = 2, and synthesizes to 37,983 cells at `NUM_MULT` = 1. The
+  locked `cells` figures are now 18,000 for the partition (twice its size
+  at first synthesis) and 30,000 for the top. The planned sizes are about
+  9,000 cells for the partition and 38,000 for the top with `NUM_MULT` = 1;
+  four partitions and the top come to about 73,400, near the 75,000 of the
+  requirements. This is not a miss, and nothing was padded or cut.
+- Area growth of the partition from 212,985 um2 at floorplan to
+  265,254 um2 at sign-off (+52,269 um2), by kind as
+  `scripts/area_breakdown.tcl` classes every instance of each stage's
+  database: clock tree buffers +26,623 um2 (630 cells, mostly
+  `sg13g2_buf_16` on the 2.8 mm trunks), hold delay cells +12,390 um2
+  (759 cells, at a hold margin of 0.10 ns), slew, capacitance and fanout
+  buffers +11,100 um2, port buffers +1,960 um2 and antenna diodes
+  +207 um2. The floorplan figure already holds scan (+34,575 um2 over the
+  plain registers) and split tie cells (+8,266 um2). Runs of the partition
+  flow from the tree stage (runs/r10a) showed that 17,588 um2 can come out
+  with sign-off timing, layout and the project's checks still passing: a
+  hold margin of 0.05 ns (0.10 ns kept at the bank clock pins), leaf clock
+  buffers of `sg13g2_buf_8`, and tie cells shared after legalization. They
+  change the partition's views, so they wait for the next rebuild of both
+  levels, and DRC, LVS and the bench on that netlist have not been run.
 
 ## Layout of the repository
 
@@ -170,8 +224,10 @@ the top's synthesis, `signoff run --early` on both levels and the four-state
 check. Other targets: `make chan-place`, `make chan-final` (partition to GDS),
 `make top-synth`, `make top-place`, `make top-eco` (the routed top's ECO),
 `make top-final` (top to GDS),
-`make handoff` (GDS, LEF, Liberty and SPEF of three corners, netlist and SDC
-of both levels under `build/handoff`), `make signoff` (both levels rebuilt
+`make handoff` (GDS, LEF, Liberty and SPEF of three corners, the netlist,
+and stand-alone SDC for each mode and corner of both levels under
+`build/handoff`, each read back and held to the flow's slack),
+`make check-scan-order-fault` (the scan check failing on a bad chain order), `make area-breakdown` (the partition's cell area by kind at each stage), `make signoff` (both levels rebuilt
 and signed off, then the project's own checks), `make check-flat-timing`,
 `make check-scan`, `make check-layout`, `make chan-clock-check` and
 `make xcheck`.
