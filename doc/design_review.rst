@@ -12,7 +12,9 @@ register in the readout, the ``core_clk`` tree plan and the scan shift
 check) and of row R11. Rows T9 to T15 come from a review of the plan's
 later change (the partitions' ``core_clk`` pins on buffers of their own, the
 window's allowance for routing and the weighting of late groups), made by
-reading and by cases worked with the kit's cell and wire figures. The
+reading and by cases worked with the kit's cell and wire figures. That
+change was tried in two runs and then taken out of the flow, so the
+fixes noted in rows T9 and T11 are not in it either. The
 "covered by" column names a bench run (``+test=NAME`` of the top-level
 testbench) or a flow run recorded in runs/. The status of each cover is
 kept in the README.

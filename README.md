@@ -109,12 +109,12 @@ chip integration needs, with figures from r09.
   internal clock net into a pin capacitance of 0.28 pF, which slows the
   shared buffers, while flat timing sees the routed RC network behind the
   pin. Flat timing is the more exact of the two, and sign-off the more
-  pessimistic here, so sign-off's +0.051 ns on that path bounds it. The
-  tree stage now hangs each partition's `core_clk` pin on a buffer of its
-  own, which takes the lumped load off the top's tree. In r10, flat timing
+  pessimistic here, so sign-off's +0.051 ns on that path bounds it. Hanging
+  each partition's `core_clk` pin on a buffer of its own takes the lumped load off the top's tree. In r10, flat timing
   and the ECO stage's own timing, which reads the partitions by their
   views as sign-off does, then gave the same worst `core_clk` slack
-  (+0.097 ns); no sign-off run has been made on that flow yet.
+  (+0.097 ns). That change is not in the flow yet (below), and no sign-off
+  run has been made with it.
 - Plain channels: every legalization of the top keeps logic out of them,
   and `make check-layout` passes on the placed and final databases. The ECO
   stage no longer moves cells or trims the clock tree.
@@ -157,8 +157,13 @@ chip integration needs, with figures from r09.
   and allowed for those growths: the partitions' registers came 0.33 ns
   earlier, but the allowance for them was then wrong, the window was set
   late, and flat timing read 0.701 ns of skew and 2.862 ns of insertion. A
-  third attempt (runs/r11) keeps the pin buffers with allowances measured
-  on r10.
+  third attempt (runs/r11) took its allowances from r10 and met the
+  insertion target (2.615 ns) with the lowest skew (0.590 ns), but the
+  divider's registers came 0.2 ns earlier than planned and two setup
+  paths failed (-0.538 ns flat). The flow therefore stays that of r09
+  (commit `32a0e7a`). The next attempt should time the groups' delays on
+  the routed tree, in a stage on the routed database, rather than at the
+  placement estimate.
 - The stop and restart latencies are placed from the controller's
   specified timing, not observed at the pins (above).
 - `scripts/check_frontends.sh` proves that Yosys's own reader and
