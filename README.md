@@ -26,7 +26,9 @@ shift with every chain's length equal to its register count, the
 four-state check and the hand-off constraints' read-back. The design is
 therefore not yet signed off as the requirements define it, and the two
 misses stand in `signoff/pending` as the project's own rows. The figures
-below come from that run unless a row names another.
+below come from that run unless a row names another. The RTL, bench, flow
+and constraints at the head of main are those of `32a0e7a`; later commits
+add run records, documents, the area breakdown script and the pending rows.
 
 **RTL changes since the freeze at `8161a64`.** One, in commit `32a0e7a`:
 `u_readout` drives each partition's `rd_rec_ready` from a registered copy
