@@ -13,8 +13,10 @@ check) and of row R11. Rows T9 to T15 come from a review of the plan's
 later change (the partitions' ``core_clk`` pins on buffers of their own, the
 window's allowance for routing and the weighting of late groups), made by
 reading and by cases worked with the kit's cell and wire figures. That
-change was tried in two runs and then taken out of the flow, so the
-fixes noted in rows T9 and T11 are not in it either. The
+change was tried in two runs, taken out of the flow, and put back with a
+correction of the tree on the routed database. Rows T16 to T22 come from a
+review, made the same way, of that correction and of the removal of
+buffer strings in the same stage. The
 "covered by" column names a bench run (``+test=NAME`` of the top-level
 testbench) or a flow run recorded in runs/. The status of each cover is
 kept in the README.
@@ -446,3 +448,210 @@ kept in the README.
      - Feed the partitions' pins before the balance step, or leave
        ``core_clk`` out of that step.
      - tree stage balance and plan reports
+   * - T16
+     - When a group of the top's registers on the builder's tree starts
+       before the window, correct_group hangs it on its new buffer first and
+       only then measures the error that it keeps for the builder's tree, so
+       that baseline is really the error of the buffer alone. Level 0 can
+       then only tie it, the tie goes to the builder's tree, and the buffer
+       is dropped again, so a group whose best fix is its buffer alone is
+       left where it was. As an example, with the partitions' latest
+       register at 2.90 ns the top's window is 2.43 to 2.67 ns. A group of
+       eight registers at 2.33 to 2.38 ns moves to about 2.54 to 2.59 ns on
+       its own sg13g2_buf_4 (0.21 ns at the slow corner into 21 fF of clock
+       pins), while sg13g2_buf_1 ahead of that buffer adds 0.15 ns and ends
+       0.07 ns above the insertion bound. Level 0 is the right choice, but
+       the group stays at 2.33 ns and the domain spreads 0.57 ns against the
+       0.5 ns limit. The report line then says that the group went from the
+       builder's tree to the builder's tree, and the change is not counted.
+     - serious
+     - Measure the group's error before own_buffer moves its registers and
+       use that value for the builder's tree, so that level 0 is kept
+       whenever it is nearer to the window. Taken: the error on the
+       builder's tree is measured before the group is hung on its buffer.
+     - The clock correction report of the ECO stage shows builder groups
+       kept on their buffer alone, and its closing line and the flat timing
+       script at the slow corner show the domain spread within 0.5 ns on
+       5_eco2.
+   * - T17
+     - The correction can only make arrivals later, apart from taking delay
+       off a top group above 2.67 ns. The window's top is the domain's
+       latest register, so a partition is never late against its own bound
+       and neither is a top group below 2.67 ns, and the error function
+       accepts a late excess whenever that removes more than twice as much
+       early deficit. As an example, with the window at 1.98 to 2.45 ns
+       anchored on u_chan1, a partition whose view spans 1.90 to 2.28 ns
+       gets sg13g2_buf_1 ahead of its pin buffer (0.20 ns at the slow
+       corner), lands at 2.10 to 2.48 ns and becomes the latest register
+       with the spread at exactly 0.50 ns. The second round draws its window
+       down from 2.48 ns, so every group between 1.98 and 2.01 ns is now
+       early and is lifted by at least 0.15 ns, and nothing can bring the
+       partition back. Each round therefore moves the whole domain toward
+       the insertion bound. The second round's own edits are never measured
+       after they are legalized and routed, and its closing "met" line is an
+       estimate on unrouted nets that is the last figure the stage gives
+       before 5_eco2 goes to sign-off.
+     - serious
+     - Take the window's top from registers that the stage does not edit and
+       treat it as a hard bound, let the correction lower the delay levels
+       that it or the plan gave to partitions and top groups as well as
+       raise them, and measure the window again on the extracted database
+       after the second round's routing, failing the stage on a miss. Taken
+       in part: a level that the plan or an earlier round gave can be
+       lowered as well as raised, and each round reports the domain again on
+       its routed and extracted result, which the flat timing script then
+       judges. The window is still anchored on the domain's latest register.
+     - The clock correction reports of both rounds show the same or a lower
+       window top in the second round, a closing measurement on the routed
+       5_eco2 shows the spread within 0.5 ns and the top's insertion within
+       2.7 ns, and the flat timing script at both corners agrees with it.
+   * - T18
+     - The levels are chosen on an estimate that is off by more than the
+       0.03 ns margin kept for it. A new net has no parasitics until it is
+       routed, so a sg13g2_buf_4 driving eight registers is timed on 21 fF
+       of pin load at 0.21 ns at the slow corner. Spread over about 200 um,
+       that net gets about 29 fF of clock wire (0.145 fF/um), which makes
+       the buffer 0.24 ns plus about 0.01 ns of wire delay, so the group
+       lands about 0.045 ns later than chosen. The builder's net that the
+       registers left still carries its extracted wire to them until it is
+       routed again, which errs the other way for every load that stays on
+       it. The partitions are judged by the view's scalar latency, which
+       does not follow the slew at their pin. The pin buffer into the 0.28
+       pF lumped load gives 0.13 ns of slew at the slow corner and 0.06 ns
+       at the fast one, and a sg13g2_buf_16 class first stage inside the
+       partition changes by about 0.5 ns per ns of input slew, so every 0.06
+       ns of difference from the slew that the view was made with moves
+       every partition register by 0.03 ns, the whole margin. The settings
+       record only that flat timing put the partitions no later than the
+       estimate, not how much earlier.
+     - serious
+     - Give each new net an estimated wire before the trial levels are timed
+       (set_load from the half perimeter of its pins, or an incremental
+       route first), set clock_correct_margin from the measured difference
+       between the stage's estimate and the routed result, and add each
+       partition's offset between view and flat arrival, measured by the
+       flat timing script at both corners, to the view's latency, or
+       characterize that latency against input slew. Taken in part: the
+       partitions count 0.07 ns later than their pins' arrival plus the
+       views' latency, the difference that flat timing measured on the test
+       of the correction (0.066 to 0.078 ns). New nets are still timed
+       without wire.
+     - The ECO report lists each edited group's estimated and routed arrival
+       with the difference under the margin, and the flat timing script at
+       both corners lists the offset between view and flat arrival for each
+       partition.
+   * - T19
+     - The correction chooses levels by clock arrival alone and looks at no
+       data path slack. sg13g2_dlygate4sd3_1 ahead of a new sg13g2_buf_4
+       moves a group up to 0.62 plus 0.21 ns later at the slow corner, which
+       every path that the group launches loses in setup, and 0.29 plus 0.11
+       ns at the fast corner, which every path that it captures loses in
+       hold, scan chain hops included. The same cell ahead of a partition's
+       pin buffer costs 0.69 ns of setup on every path from that partition
+       into the top and 0.32 ns of hold on every path into the partition.
+       The core_clk period is 8.70 ns with 0.26 ns of setup uncertainty, and
+       the solver's paths already miss setup in this stage. The delay cells
+       also slow down 2.15 times from the fast to the slow corner where
+       sg13g2_buf_4 slows 1.85 times and sg13g2_buf_16 1.94 times, so a
+       group aligned at the slow corner through sg13g2_dlygate4sd3_1 sits
+       0.03 to 0.04 ns earlier at the fast corner than a buffered branch of
+       the same slow delay, which the slow corner correction never sees.
+       Because the correction runs ahead of the delay cell removal, that
+       loop then sees the new setup failures and takes out hold delay cells
+       for them.
+     - serious
+     - Before a level is kept, check the worst setup slack of the paths that
+       the group launches at the slow corner and the worst hold slack of the
+       paths that it captures at the fast corner, keep the smallest level
+       that meets the window, and write the change in both slacks to the
+       report. When a single top group sets the window's top, prefer making
+       that group earlier to delaying the rest of the domain. Not taken: the
+       stage's setup and hold repair follows the correction, and flat timing
+       at both corners judges the result.
+     - The clock correction report gives the setup and hold slack change of
+       each edited group, and sign-off timing in both modes at both corners
+       and the flat timing script pass on 5_eco2.
+   * - T20
+     - The bypass takes out every single-load rebuffer cell on a failing
+       path once there are four of them, whether or not they form one
+       string, and it neither times the path again nor restores the buffers
+       when the path does not improve. Where the buffers were repeaters on a
+       long wire, the driver is left on the whole wire. A single-drive
+       output such as sg13g2_nand2_1 may drive at most 0.3 pF in the kit's
+       Liberty, which 1.7 mm of signal wire (0.173 fF/um) reaches, and
+       sg13g2_nand2_1 into 800 um already takes 0.69 ns with 0.89 ns of slew
+       at the slow corner. Each removed buffer also takes 0.05 to 0.08 ns of
+       minimum delay away at the fast corner, so the 49 buffers of the
+       divider case take about 2.6 ns off every hold path through that net,
+       and the hold repair must put it back as delay cells that cost about
+       twice as much at the slow corner. If the stage's own setup repair
+       buffers such a net again, its new rebuffer cells are taken out again
+       in the second round, so the two rounds undo each other.
+     - minor
+     - Follow each string by connectivity so that only consecutive single-
+       load buffers go, time the path before and after and put the string
+       back when the arrival does not improve or the merged net exceeds the
+       driver's capacitance or slew limit, and report the fast corner hold
+       slack of the paths through each removed string. Not taken: hold
+       repair follows the bypass, and sign-off's slew, capacitance and hold
+       checks judge the routed result.
+     - The ECO report lists each removed string with the path's arrival
+       before and after, and the slew, capacitance, fanout and fast corner
+       hold checks of sign-off pass on 5_eco2.
+   * - T21
+     - A partition's delay cell is placed at the origin of its pin buffer,
+       so the two overlap fully (sg13g2_buf_16 is 12.0 um wide on a 3.78 um
+       row and sg13g2_dlygate4sd3_1 is 4.3 um wide). Both are only PLACED,
+       so the legalizer may move the routed pin buffer instead of the new
+       cell and rip up its route to the 0.28 pF pin. The pin buffer itself
+       sits 6 um east of the pin whatever edge of the partition the pin is
+       on and without regard to the macro halo, so beside a plain channel of
+       at most 25 um the nearest legal site can be far away. own_buffer
+       builds its names by mapping slashes, brackets and dots to
+       underscores, so two nets can give the same name, in which case odb
+       returns no instance and the stage stops with a Tcl error. A partition
+       whose pin buffer is not found falls into the branch for builder
+       groups and passes the instance name (u_chan0) to own_buffer as a net
+       name, which also stops the stage.
+     - minor
+     - Place the delay cell on a free site beside the pin buffer on the root
+       net's side, hold the pin buffer fixed while the ECO legalizes, choose
+       the pin buffer's spot from the pin's edge and the halo, check every
+       created instance and net for a null result with an error that names
+       the group, and treat a partition without its pin buffer as an error.
+       Taken in part: every cell that the stage did not create or resize is
+       locked while it legalizes, so the pin buffer stays where it is, and a
+       partition without its pin buffer is reported and left as it is. Names
+       are not checked for clashes.
+     - The legalization report of the ECO stage gives the displacement of
+       every pin buffer and delay cell beside a partition pin, and the
+       placement and routing checks of sign-off pass.
+   * - T22
+     - clock_sinks_below keeps a block's pin only for mpla_chan and a cell's
+       pin only when it is named CLK, so the solver's SRAMs in the top
+       (scratch memory 256x32 and coefficient table 512x32, clocked at
+       A_CLK, and B_CLK on a two-port macro, in the kit's SRAM views) are
+       outside both the window and the met verdict, although the
+       specification sets the skew limit for the whole domain. The new files
+       also conflict with the specification's style. clock_common.tcl opens
+       with a summary strung together with a colon and clock_correct.tcl
+       with a paragraph describing its steps, where a source file should
+       begin with a short title only. Comments cite run records by number
+       (r10, r11) and scripts by file name, and the margins of 0.10, 0.03
+       and 0.03 ns are derived in settings comments rather than in the
+       documents. If the design has reached the point where changes go in as
+       ECOs, the edits to the tree stage (clock_plan.tcl, cts.tcl, route.mk
+       and settings.tcl) also break the rule that the frozen scripts stay as
+       they are.
+     - minor
+     - State in the plan whether the SRAM clock pins count for the skew
+       limit and, if they do, add them to the sinks by the clock pins that
+       their masters declare. Cut the file openings to short titles, drop
+       run numbers and file names from comments, and derive the margins in
+       the clocking section of the documents. Taken in part: the new files
+       begin with a title. The memories' clock pins stay outside the window,
+       as they are outside the registers that the flat timing script
+       measures.
+     - The clock correction report and the flat timing script list the SRAM
+       clock pins with their arrivals, and the two new files read correctly
+       against the style rules.

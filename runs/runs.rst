@@ -26,10 +26,11 @@ r09      mpla_top     sign-off       +0.05  0.00   +0.07  0        0     817,550
 r10a     mpla_chan    sign-off       +1.37  0.00   +0.05  0        0     247,666   r10a_chan_area_variants (timing only)
 r10      mpla_top     route, flat    +0.10  0.00   +0.05  0        0     -         r10_top_partition_clock_pins
 r11      mpla_top     route, flat    -0.33  -0.50  +0.05  0        0     816,671   r11_top_plan_allowances
+r12      mpla_top     ECO, flat      +0.07  0.00   +0.06  0        0     -         r12_top_routed_clock_correction
 ======== ============ ============== ====== ====== ====== ======== ===== ========= =============================
 
-The r10 and r11 figures are the flow's own after its ECO stage, as the run was
-judged by flat timing alone; r10a is the best variant of the partition's
+The r10, r11 and r12 figures are the flow's own after its ECO stage, as the
+runs were judged by flat timing alone; r10a is the best variant of the partition's
 area runs, timed by sign-off's ``--only timing``. The r02 area includes the two top SRAMs (129,200 um2). The r04 WNS is that of the
 worst clock (the sample bus on ``ch*_clk`` with ideal clocks), and its TNS is
 the sum over all clocks. ``core_clk`` alone is at -0.043 ns. The r04 hold is

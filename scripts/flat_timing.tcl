@@ -354,8 +354,8 @@ foreach instance $chan_instances {
   }
 }
 
-# Measure the clock's arrival at every register. A falling-edge register
-# counts from its own edge, half a period later.
+# Measure the clock's arrival at every register and memory clock pin. A
+# falling-edge register counts from its own edge, half a period later.
 set target_insertion_top 2.7
 set target_insertion_chan 4.6
 set target_skew 0.5
@@ -364,10 +364,10 @@ foreach clock $clock_names {
   set arrivals {}
   foreach {edge offset} [list rise_clock 0.0 fall_clock [expr {$period / 2.0}]] {
     foreach pin [all_registers -$edge $clock -edge_triggered -clock_pins] {
-      if {[string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]} continue
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival eq "" || $arrival eq "INF"} continue
-      lappend arrivals [list [expr {$arrival - $offset}] [get_full_name $pin]]
+      set memory [string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]
+      lappend arrivals [list [expr {$arrival - $offset}] [get_full_name $pin] $memory]
     }
   }
   if {![llength $arrivals]} {
@@ -375,24 +375,40 @@ foreach clock $clock_names {
     continue
   }
   set arrivals [lsort -real -index 0 $arrivals]
+  set top_early 1e9
   set top_late 0.0
+  set chan_early 1e9
   set chan_late 0.0
   set chan_count 0
+  set memory_early 1e9
+  set memory_late 0.0
   foreach arrival $arrivals {
-    lassign $arrival time pin
+    lassign $arrival time pin memory
+    if {$memory} {
+      set memory_early [expr {min($memory_early, $time)}]
+      set memory_late [expr {max($memory_late, $time)}]
+    }
     if {[lsearch -exact $chan_instances [lindex [split $pin /] 0]] >= 0} {
       incr chan_count
+      set chan_early [expr {min($chan_early, $time)}]
       set chan_late [expr {max($chan_late, $time)}]
     } else {
+      set top_early [expr {min($top_early, $time)}]
       set top_late [expr {max($top_late, $time)}]
     }
   }
   lassign [lindex $arrivals 0] early early_pin
   lassign [lindex $arrivals end] late late_pin
-  puts [format "%s: %d registers (%d in partitions), arrival %.3f to %.3f ns" $clock [llength $arrivals] \
+  puts [format "%s: %d register and memory clock pins (%d in partitions), arrival %.3f to %.3f ns" $clock [llength $arrivals] \
     $chan_count $early $late]
   puts "  earliest $early_pin"
   puts "  latest   $late_pin"
+  if {$chan_count} {
+    puts [format "  partitions %.3f to %.3f ns, top %.3f to %.3f ns" $chan_early $chan_late $top_early $top_late]
+  }
+  if {$memory_late > 0.0} {
+    puts [format "  memories %.3f to %.3f ns" $memory_early $memory_late]
+  }
   verdict [expr {$late - $early <= $target_skew}] \
     [format "%s skew %.3f ns at %s across both levels is within %.1f ns" $clock [expr {$late - $early}] $corner $target_skew]
   verdict [expr {$top_late <= $target_insertion_top}] \

@@ -41,6 +41,26 @@ clock_tree_synthesis -sink_clustering_enable \
   -apply_ndr none \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# Size the leaf buffers down. The builder puts its largest buffer at every
+# level, but a leaf drives at most eight registers of its own cluster.
+set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
+set leaves 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne [lindex $cts_buffers end]} continue
+  set output [$inst findITerm X]
+  set leaf 1
+  foreach term [[$output getNet] getITerms] {
+    if {$term ne $output && ![string match sg13g2_sdf* [[[$term getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    $inst swapMaster $leaf_master
+    incr leaves
+  }
+}
+puts "Clock tree: $leaves leaf buffers sized to $cts_leaf_buffer"
 estimate_parasitics -placement
 
 # Give each bank a buffer of its own on the ungated tree net nearby that
@@ -276,7 +296,15 @@ report_tns -max
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+set bank_clock_terms {}
+foreach bank [find_macros $macros] {
+  foreach pin $bank_clock_pins {
+    lappend bank_clock_terms [get_pins [$bank getName]/$pin]
+  }
+}
+set_clock_uncertainty -hold $bank_hold_uncertainty $bank_clock_terms
 repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $bank_clock_terms
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -13,6 +13,52 @@ source $::env(PROJECT_ROOT)/flow/common/routing.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Let one tie cell serve up to eight tied register and logic pins that lie
+# within the reach of the group's first pin, after legalizing, so that the
+# freed cells leave gaps and no cell moves. The banks' ties are shared at
+# the floorplan already.
+set block [ord::get_db_block]
+set tie_reach [expr {round($tie_share_reach * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set freed 0
+foreach master {sg13g2_tiehi sg13g2_tielo} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set loads [lmap term [[$iterm getNet] getITerms] { if {$term eq $iterm} continue; set term }]
+      if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+      lassign [[[lindex $loads 0] getInst] getLocation] x y
+      lappend pins [list $x $y [lindex $loads 0] [$iterm getNet]]
+    }
+  }
+  set pins [lsort -integer -index 0 $pins]
+  while {[llength $pins]} {
+    lassign [lindex $pins 0] first_x first_y - shared
+    set members 0
+    set rest {}
+    foreach pin $pins {
+      lassign $pin x y load net
+      if {$members == 8 || abs($x - $first_x) > $tie_reach || abs($y - $first_y) > $tie_reach} {
+        lappend rest $pin
+        continue
+      }
+      incr members
+      if {$net eq $shared} continue
+      $load disconnect
+      $load connect $shared
+      foreach term [$net getITerms] {
+        odb::dbInst_destroy [$term getInst]
+      }
+      odb::dbNet_destroy $net
+      incr freed
+    }
+    set pins $rest
+  }
+}
+puts "Ties: $freed tie cells freed by sharing"
+
 estimate_parasitics -placement
 
 # Report the slow corner for the logic's owners

@@ -43,7 +43,15 @@ report_worst_slack -min
 # Repair timing on the routed wires, then route again from scratch, which
 # takes under a minute here
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+set bank_clock_terms {}
+foreach bank [find_macros $macros] {
+  foreach pin $bank_clock_pins {
+    lappend bank_clock_terms [get_pins [$bank getName]/$pin]
+  }
+}
+set_clock_uncertainty -hold $bank_hold_uncertainty $bank_clock_terms
 repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $bank_clock_terms
 detailed_placement
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/5_congestion.rpt

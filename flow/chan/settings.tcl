@@ -19,6 +19,9 @@ set west_pins {smp_data* smp_mark ch_clk ch_rst_n run clear idle busy sts_* scan
 set east_pins {core_clk core_rst_n rd_* cfg_* scan_en test_mode scan_in[1] scan_out[1]}
 set pin_layers {Metal3 Metal5}
 
+# Tied pins within this reach of each other share a tie cell
+set tie_share_reach 20.0
+
 # Clock tree. The trunk crosses the 2.8 mm strip from the west pin, so it is
 # repeated every 300 um with large buffers: at 100 um the ch_clk tree took
 # 3.3 ns against the 2.7 ns budget. The clock gates and banks form the
@@ -30,6 +33,7 @@ set cts_macro_cluster_size 8
 set cts_macro_cluster_diameter 300
 set cts_buffer_distance 300
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_leaf_buffer sg13g2_buf_8
 
 # Bank clocks, hung on the built tree where they arrive nearest the
 # registers' mean at the slow corner
@@ -47,10 +51,13 @@ set leaf_span 200.0
 set enable_reach 200.0
 set enable_buffer sg13g2_buf_4
 
-# Timing repair. Hold keeps 0.1 ns in hand: the extracted wires left the
-# banks' write data 0.04 ns short at the slow corner after a repair to 0.05.
+# Timing repair. Hold keeps 0.05 ns in hand, and 0.1 ns at the banks: the
+# extracted wires left the banks' write data up to 0.09 ns short at the slow
+# corner after a repair to 0.05. The banks' clock pins take the extra margin
+# as hold uncertainty, 0.05 ns above the specification's, during the repair.
 set setup_margin 0.05
-set hold_margin 0.10
+set hold_margin 0.05
+set bank_hold_uncertainty 0.10
 
 # Routing
 set signal_layers Metal2-Metal5

@@ -8,75 +8,69 @@
 # register. Sinks that the builder's latency balancer clocked too late lose
 # its delay buffers above them, and groups of registers clocked too early
 # are hung on a buffer of their own, with a delay cell ahead of it where
-# they need more.
-set plan_clock core_clk
-set plan_delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# they need more. The window allows for the growth of both levels' arrivals
+# from the placement estimate to the routed tree.
+source $::env(PROJECT_ROOT)/flow/top/clock_common.tcl
 
-# Return the register and partition clock pins below a tree net, through
-# buffers, inverters and clock gates, each with the latency inside it
-proc clock_sinks_below {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set name [$master getName]
-    set pin [$inst getName]/[[$iterm getMTerm] getName]
-    if {[$master isBlock]} {
-      if {$name eq $::partition} {
-        lappend sinks [list $pin {*}[internal_latency $::env(CHAN_SLOW_LIB) [[$iterm getMTerm] getName]]]
-      }
-    } elseif {[regexp {^sg13g2_(buf_|inv_|dlygate)} $name]} {
-      set output [[$inst findITerm [expr {[string match sg13g2_inv_* $name] ? "Y" : "X"}]] getNet]
-      if {$output ne "NULL"} {
-        lappend sinks {*}[clock_sinks_below $output]
-      }
-    } elseif {[regexp {^sg13g2_s?lgcp} $name]} {
-      set output [[$inst findITerm GCLK] getNet]
-      if {$output ne "NULL"} {
-        lappend sinks {*}[clock_sinks_below $output]
-      }
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-      lappend sinks [list $pin 0.0 0.0]
-    }
+# Feed the partitions' pins first, each from a large buffer of its own
+# beside the pin, hung on the net of the tree's root buffer. The builder
+# hung them on its leaves and delay buffers, shared with the top's registers,
+# so they came 0.4 ns later than a direct feed, and their timing views'
+# lumped pin capacitance (0.28 pF) slowed the shared nets: the top's
+# sign-off, which reads the views, clocked a solver register 0.074 ns
+# later than flat timing did.
+set root ""
+foreach iterm [[[$block findBTerm $plan_clock] getNet] getITerms] {
+  if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+    set root [$iterm getInst]
   }
-  return $sinks
 }
+if {$root eq ""} {
+  error "$plan_clock plan: no buffer on the clock port's net"
+}
+set root_net [[$root findITerm X] getNet]
+if {[llength [$root_net getITerms]] + [llength [find_macros $partition]] - 1 > 8} {
+  error "$plan_clock plan: the root buffer's net would drive more than 8 loads"
+}
+set pin_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+foreach chan_inst [find_macros $partition] {
+  set pin [$chan_inst findITerm $plan_clock]
+  set old_net [$pin getNet]
+  set name [$chan_inst getName]_${plan_clock}_buffer
+  set buffer [odb::dbInst_create $block $pin_buffer $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $pin disconnect
+  $pin connect $net
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm X] connect $net
+  lassign [$pin getAvgXY] found x y
+  $buffer setLocation [expr {$x + round(6.0 * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
 
-# Return the earliest and latest slow arrival over sinks, inside latency
-# included
-proc sink_window {sinks} {
-  set early 1e9
-  set late -1e9
-  foreach sink $sinks {
-    lassign $sink pin inside_min inside_max
-    set arrival [get_property [get_pins $pin] arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e3} continue
-    set early [expr {min($early, $arrival + $inside_min)}]
-    set late [expr {max($late, $arrival + $inside_max)}]
+  # Take out the tree buffers that drove only this pin
+  while {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} break
+    set upper [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $upper
   }
-  return [list $early $late]
-}
-
-# Return the partitions' register window and the top registers' window
-proc plan_windows {} {
-  set block [ord::get_db_block]
-  set port_sinks [clock_sinks_below [[$block findBTerm $::plan_clock] getNet]]
-  set chan_sinks [lmap sink $port_sinks { expr {[lindex $sink 1] != 0.0 ? $sink : [continue]} }]
-  set top_sinks [lmap sink $port_sinks { expr {[lindex $sink 1] == 0.0 ? $sink : [continue]} }]
-  return [concat [sink_window $chan_sinks] [sink_window $top_sinks]]
 }
 
 estimate_parasitics -placement
 lassign [plan_windows] chan_early chan_late top_early top_late
-set plan_high [expr {min($clock_insertion_limit - $clock_plan_margin, $chan_early + $clock_skew_limit - $clock_plan_margin)}]
-set plan_low [expr {max($plan_high, $chan_late) - $clock_skew_limit + $clock_plan_margin}]
+set routed_early [expr {$chan_early + $clock_route_growth_partition}]
+set routed_late [expr {$chan_late + $clock_route_growth_partition}]
+set plan_high [expr {min($clock_insertion_limit, $routed_early + $clock_skew_limit) - $clock_plan_margin - $clock_route_growth_late}]
+set plan_low [expr {max($plan_high + $clock_route_growth_late, $routed_late) - $clock_skew_limit + $clock_plan_margin + $clock_route_growth_early}]
 set plan_report [open $build/reports/4_cts_clock_plan.txt w]
 set line [format "%s plan: partition registers %.3f to %.3f ns, top registers %.3f to %.3f ns, window %.3f to %.3f ns" \
   $plan_clock $chan_early $chan_late $top_early $top_late $plan_low $plan_high]
 puts $line
 puts $plan_report $line
-if {$plan_low > $plan_high || $chan_late - $chan_early > $clock_skew_limit - $clock_plan_margin} {
+if {$plan_low > $plan_high || $chan_late - $chan_early > $clock_skew_limit - $clock_plan_margin || $chan_early > $chan_late} {
   error "$plan_clock plan: no window, the partitions' registers spread from $chan_early to $chan_late ns"
 }
 
@@ -140,8 +134,9 @@ foreach sink [clock_sinks_below [[$block findBTerm $plan_clock] getNet]] {
   dict lappend leaves [[[$block findITerm $pin] getNet] getName] $pin
 }
 
-# Return how far a group of clock pins lies outside the window, plus a
-# hundredth of its mean's distance from the middle
+# Return how far a group of clock pins lies outside the window, a late
+# excess counting twice since it costs both targets, plus a hundredth of
+# its mean's distance from the middle
 proc plan_error {pins} {
   set early 1e9
   set late -1e9
@@ -153,12 +148,7 @@ proc plan_error {pins} {
     set total [expr {$total + $arrival}]
   }
   set mean [expr {$total / [llength $pins]}]
-  return [expr {max(0.0, $late - $::plan_high) + max(0.0, $::plan_low - $early) + 0.01 * abs($mean - $::plan_middle)}]
-}
-
-# Return the earliest arrival at a group of clock pins
-proc earliest_arrival {pins} {
-  return [tcl::mathfunc::min {*}[lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]]
+  return [expr {2.0 * max(0.0, $late - $::plan_high) + max(0.0, $::plan_low - $early) + 0.01 * abs($mean - $::plan_middle)}]
 }
 
 # Give a delayed group the delay of a level: a buffer alone at level 0, or
@@ -280,7 +270,7 @@ if {$top_early < $plan_low - 1e-3 || $top_late > $plan_high + 1e-3} {
   set line [format "%s plan: MISS, top registers %.3f to %.3f ns outside the window %.3f to %.3f ns, domain spread %.3f ns" \
     $plan_clock $top_early $top_late $plan_low $plan_high [expr {$domain_late - $domain_early}]]
 } else {
-  set line [format "%s plan: met, domain %.3f to %.3f ns, spread %.3f ns" \
+  set line [format "%s plan: met, domain %.3f to %.3f ns, spread %.3f ns, before the allowance for routing" \
     $plan_clock $domain_early $domain_late [expr {$domain_late - $domain_early}]]
 }
 puts $line

@@ -4,6 +4,7 @@ source $::env(PROJECT_ROOT)/flow/top/views.tcl
 source $::env(PROJECT_ROOT)/flow/common/checks.tcl
 load_top_stage $::env(TOP_INPUT_DB)
 source $::env(PROJECT_ROOT)/flow/common/routing.tcl
+source $::env(PROJECT_ROOT)/flow/top/clock_common.tcl
 set_global_routing_layer_adjustment TopMetal1 0.15
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -73,27 +74,6 @@ clock_tree_synthesis -sink_clustering_enable \
   -dont_use_dummy_load \
   -repair_clock_nets
 estimate_parasitics -placement
-
-# Return the minimum and maximum latency inside the partition behind one of
-# its clock pins, at the rising edge, as its timing view gives them
-proc internal_latency {lib pin} {
-  set in [open $lib]
-  set text [read $in]
-  close $in
-  set start [string first "pin(\"$pin\")" $text]
-  set end [string first "pin(" $text [expr {$start + 1}]]
-  set body [string range $text $start $end]
-  set found {}
-  foreach type {min max} {
-    set pattern [string map [list TYPE $type] \
-      {positive_unate;\s*timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
-    if {![regexp $pattern $body -> value]} {
-      error "no $type clock tree path on $pin in $lib"
-    }
-    lappend found $value
-  }
-  return $found
-}
 
 # Return the mean late arrival at the top's registers of a clock
 proc register_arrival {clock} {

@@ -6,7 +6,7 @@ top-eco: $(TOP_BUILD)/5_eco2.odb
 # Stamp the routed database, the partition's timing views and the scripts by
 # content
 $(TOP_BUILD)/stamp/5_eco: $(TOP_BUILD)/5_route.odb $(CHAN_SLOW_LIB) $(CHAN_FAST_LIB) \
-  $(TOP_FLOW)/eco.tcl $(TOP_SCRIPTS) top-force
+  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_correct.tcl $(TOP_FLOW)/clock_common.tcl $(TOP_SCRIPTS) top-force
 	$(top_stamp)
 
 # On the extracted wires: take out the delay cells that setup misses and hold
@@ -20,7 +20,7 @@ $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/stamp/5_eco
 # A second round of the same script on the first round's routed and
 # extracted result, for what its routing changed
 $(TOP_BUILD)/stamp/5_eco2: $(TOP_BUILD)/5_eco.odb $(CHAN_SLOW_LIB) $(CHAN_FAST_LIB) \
-  $(TOP_FLOW)/eco.tcl $(TOP_SCRIPTS) top-force
+  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_correct.tcl $(TOP_FLOW)/clock_common.tcl $(TOP_SCRIPTS) top-force
 	$(top_stamp)
 
 $(TOP_BUILD)/5_eco2.odb: $(TOP_BUILD)/stamp/5_eco2

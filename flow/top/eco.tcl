@@ -137,6 +137,62 @@ set_global_routing_layer_adjustment TopMetal1 0.05
 global_route -start_incremental
 end_step "incremental start"
 
+# Bring the top's core_clk register groups into the window that the
+# extracted wires give
+source $::env(PROJECT_ROOT)/flow/top/clock_correct.tcl
+end_step "clock correction"
+
+# The repair's margins: setup is judged at 0.05 ns and a delay cell must
+# leave 0.10 ns of hold
+set setup_margin 0.05
+set hold_margin 0.10
+
+# Take a buffer or delay cell out, its loads joining its input's net
+proc bypass_cell {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set load [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$load findITerm $pin] connect $input_net
+  }
+  foreach bterm [$output_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+# Take out the strings of single-load buffers that the timing repair of
+# the earlier stages left on paths that now fail setup. One run had 49
+# buffers (rebuffer*, 5 ns) on a divider net, u_divider/_1678_ into
+# remainder[7], which then missed by 0.33 ns. Only a string of at least
+# four on one failing path goes; hold repair below mends what hold needs.
+set chain_length 4
+tee -quiet -variable failing "report_checks -path_delay max -corner slow -slack_max $setup_margin\
+  -group_path_count 100 -endpoint_path_count 1 -fields {fanout} -format full"
+set chains {}
+foreach path [lrange [split [string map [list "Startpoint:" "\x01"] $failing] "\x01"] 1 end] {
+  set string {}
+  foreach {- fanout name} [regexp -all -inline -line {^\s+(\d+)\s+.*\s(\S*rebuffer\d+)/X \(sg13g2_buf_\d+\)$} $path] {
+    if {$fanout == 1} {
+      lappend string $name
+    }
+  }
+  if {[llength $string] >= $chain_length} {
+    lappend chains {*}$string
+  }
+}
+set chains [lsort -unique $chains]
+foreach name $chains {
+  bypass_cell [$block findInst $name]
+}
+puts "ECO: [llength $chains] buffers of strings on failing setup paths removed"
+end_step "buffer strings"
+
 # Take out the hold delay cells on failing setup paths that hold does not
 # need. The hold repairs of the tree and routing stages strung delay cells
 # along solver paths with 0.3 to 1.1 ns of hold slack through each, and at
@@ -144,8 +200,6 @@ end_step "incremental start"
 # the one with the most hold slack left over its own delay, until none keeps
 # the hold margin at both corners. The latest arrivals give the slow
 # corner's delay and the earliest the fast one's.
-set setup_margin 0.05
-set hold_margin 0.10
 set removed {}
 while {1} {
   tee -quiet -variable failing "report_checks -path_delay max -corner slow -slack_max $setup_margin\
@@ -167,22 +221,7 @@ while {1} {
     }
   }
   if {$best eq ""} break
-  set inst [$block findInst $best]
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm X] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    set load [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    $iterm disconnect
-    [$load findITerm $pin] connect $input_net
-  }
-  foreach bterm [$output_net getBTerms] {
-    $bterm disconnect
-    $bterm connect $input_net
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
+  bypass_cell [$block findInst $best]
   lappend removed $best
   puts [format "ECO: removed delay cell %s, %.3f ns of hold slack left over its delay" $best $best_room]
 }
@@ -366,6 +405,9 @@ puts "ECO: extracting [$block getName] after repair"
 annotate_parasitics $build/$::stem
 end_step "extraction after"
 report_eco after
+set correct_report [open $build/reports/${::stem}_clock_correct.txt a]
+puts $correct_report [correct_summary "routed and extracted"]
+close $correct_report
 end_step "report after"
 if {$markers} {
   error "detailed route left $markers markers"

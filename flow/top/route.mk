@@ -14,7 +14,7 @@ top-handoff-views: $(TOP_HANDOFF_VIEWS)
 # Stamp each stage's inputs by content. The clock tree starts from the
 # placement once global routing has shown that it routes.
 $(TOP_BUILD)/stamp/4_cts: $(TOP_BUILD)/4_place.odb $(CHAN_LEF) $(CHAN_SLOW_LIB) $(CHAN_FAST_LIB) \
-  $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_plan.tcl $(TOP_FLOW)/scan.tcl $(TOP_SCRIPTS) top-force | $(TOP_BUILD)/5_global_route.odb
+  $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_plan.tcl $(TOP_FLOW)/clock_common.tcl $(TOP_FLOW)/scan.tcl $(TOP_SCRIPTS) top-force | $(TOP_BUILD)/5_global_route.odb
 	@flow/common/stamp.sh $@ $(filter-out top-force,$^) -- SCAN=$(SCAN)
 $(TOP_BUILD)/stamp/5_route: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_SCRIPTS) top-force
 	$(top_stamp)

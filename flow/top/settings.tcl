@@ -40,10 +40,23 @@ set setup_margin 0.50
 
 # Clock tree. The core_clk plan keeps the top's registers within the
 # specification's insertion and skew limits with 0.05 ns in hand at the
-# slow corner, for the change from placement to extracted wires.
+# slow corner. It also allows for the change from the placement estimate to
+# the routed, extracted tree. With the partitions' pins on buffers of their
+# own, flat timing found the partitions' registers no later than estimated,
+# and the top's latest registers 0.10 ns later and earliest 0.03 ns earlier.
 set clock_insertion_limit 2.7
 set clock_skew_limit 0.5
 set clock_plan_margin 0.05
+set clock_route_growth_partition 0.0
+set clock_route_growth_late 0.10
+set clock_route_growth_early 0.03
+# The ECO stage draws the window again from the extracted wires and keeps
+# 0.03 ns at each bound for the routing of its own edits. Flat timing
+# clocked the partitions' registers 0.066 to 0.078 ns later than their
+# pins' arrival plus the views' latency, since the views' latency ignores
+# the slew at the pin, so the stage counts them 0.07 ns later.
+set clock_correct_margin 0.03
+set clock_correct_partition_offset 0.07
 
 # Routing
 set signal_layers Metal2-TopMetal1
