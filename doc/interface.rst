@@ -305,11 +305,14 @@ either order.
 Resource            Requests that meet             Outcome
 =================== ============================== ==============================================
 Readout unit        ``CH_READ`` or ``CH_FIT``      Refused. The unit takes one job at a time,
-                    while a readout is sent or a   whatever the channel.
-                    fit reads its records
-Solver              ``CH_FIT`` while the solver    Refused. A ``CH_READ`` is accepted then, and
-                    computes or sends a fit        its packet and the fit packet leave in
-                                                   either order.
+                    while a readout is sent or a   whatever the channel. It is free again once
+                    fit reads its records          its last word has left for the stream port,
+                                                   which can still hold up to two words of the
+                                                   packet.
+Solver              ``CH_FIT`` while the solver    Refused. A ``CH_READ`` is accepted once the
+                    computes or sends a fit        fit has read all its records, and its
+                                                   packet and the fit packet leave in either
+                                                   order.
 Coefficient table   ``PRED_CTRL`` while a fit job  ``PRED_CTRL`` refused.
                     is open or the solver is busy
 Coefficient table   ``CH_FIT`` while a prediction  Not refused for that. The fit starts once

@@ -61,13 +61,27 @@ foreach chan_inst [find_macros $partition] {
 
 estimate_parasitics -placement
 lassign [plan_windows] chan_early chan_late top_early top_late
+
+# Plan for the latest partition alone when the partitions spread wider than
+# the window allows. The ECO stage delays the earlier ones at their pins.
+set plan_note ""
+if {$chan_late - $chan_early > $clock_skew_limit - $clock_plan_margin} {
+  set latest_start $chan_early
+  foreach sink [clock_sinks_below [[$block findBTerm $plan_clock] getNet]] {
+    lassign $sink pin inside_min
+    if {$inside_min == 0.0} continue
+    set latest_start [expr {max($latest_start, [get_property [get_pins $pin] arrival_max_rise] + $inside_min)}]
+  }
+  set plan_note [format " (partitions spread %.3f ns, planned from %.3f ns)" [expr {$chan_late - $chan_early}] $latest_start]
+  set chan_early $latest_start
+}
 set routed_early [expr {$chan_early + $clock_route_growth_partition}]
 set routed_late [expr {$chan_late + $clock_route_growth_partition}]
 set plan_high [expr {min($clock_insertion_limit, $routed_early + $clock_skew_limit) - $clock_plan_margin - $clock_route_growth_late}]
 set plan_low [expr {max($plan_high + $clock_route_growth_late, $routed_late) - $clock_skew_limit + $clock_plan_margin + $clock_route_growth_early}]
 set plan_report [open $build/reports/4_cts_clock_plan.txt w]
-set line [format "%s plan: partition registers %.3f to %.3f ns, top registers %.3f to %.3f ns, window %.3f to %.3f ns" \
-  $plan_clock $chan_early $chan_late $top_early $top_late $plan_low $plan_high]
+set line [format "%s plan: partition registers %.3f to %.3f ns, top registers %.3f to %.3f ns, window %.3f to %.3f ns%s" \
+  $plan_clock $chan_early $chan_late $top_early $top_late $plan_low $plan_high $plan_note]
 puts $line
 puts $plan_report $line
 if {$plan_low > $plan_high || $chan_late - $chan_early > $clock_skew_limit - $clock_plan_margin || $chan_early > $chan_late} {
