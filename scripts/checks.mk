@@ -51,3 +51,27 @@ check-layout:
 	  PROJECT_ROOT=$(CURDIR) LAYOUT_DB=$$db $(OPENROAD) -no_init -no_splash -exit scripts/check_layout.tcl || status=1; \
 	done; \
 	exit $$status
+
+# Observe the stop and restart pin events at each partition's pins, on the RTL
+# and, with NETLIST=1, on both levels' final netlists
+STOP_PINS_OUT ?= build/checks/stop_pins
+
+.PHONY: check-stop-pins check-stop-pins-fault
+
+check-stop-pins:
+	STOP_PINS_OUT=$(STOP_PINS_OUT) STOP_PINS_THREADS=$(NUM_CORES) CHAN_NETLIST=$(CHECKS_CHAN)/6_final.v \
+	  TOP_NETLIST=$(CHECKS_TOP)/6_final.v bash scripts/stop_pins.sh rtl $(if $(filter 1,$(NETLIST)),netlist)
+
+# Expect a restart limit lowered below the measured latency, and a probe on
+# ch_rst_n in place of run, each to fail the check
+check-stop-pins-fault:
+	mkdir -p $(STOP_PINS_OUT)
+	STOP_PINS_OUT=$(STOP_PINS_OUT)/fault_limit STOP_PINS_THREADS=$(NUM_CORES) STOP_PINS_PLUSARGS=+restart_limit=1 \
+	  bash scripts/stop_pins.sh rtl | tee $(STOP_PINS_OUT)/fault_limit.log || true
+	grep -q 'restart latency [0-9]* edges from the first gated edge, limit 1$$' $(STOP_PINS_OUT)/fault_limit.log
+	grep -q '^STOP PINS FAIL$$' $(STOP_PINS_OUT)/fault_limit.log
+	STOP_PINS_OUT=$(STOP_PINS_OUT)/fault_probe STOP_PINS_THREADS=$(NUM_CORES) STOP_PINS_DEFINES=-DPIN_RUN=ch_rst_n \
+	  bash scripts/stop_pins.sh rtl | tee $(STOP_PINS_OUT)/fault_probe.log || true
+	grep -q 'shows no fall of run at u_chan0 after HOLD$$' $(STOP_PINS_OUT)/fault_probe.log
+	grep -q '^FAIL stop_pins: rtl +test=stop_restart zeros: 0 stop events, expected 8$$' $(STOP_PINS_OUT)/fault_probe.log
+	grep -q '^STOP PINS FAIL$$' $(STOP_PINS_OUT)/fault_probe.log

@@ -49,6 +49,8 @@ step early_chan signoff_step "$out/early_chan.txt" signoff/mpla_chan.toml --earl
 step top_synth make top-synth NUM_CORES="$threads"
 step early_top signoff_step "$out/early_top.txt" signoff/mpla_top.toml --early build/mpla_top/1_synth.v
 step scan_order make check-scan-order-fault
+step stop_pins make check-stop-pins NUM_CORES="$threads"
+step stop_pins_fault make check-stop-pins-fault NUM_CORES="$threads"
 step xcheck make xcheck
 
 echo "ci: ${passed} passed, ${failed} failed"

@@ -75,6 +75,7 @@ step clock_tree_chan make chan-clock-check
 step flat_timing make check-flat-timing NUM_CORES=3
 step layout make check-layout
 step scan_shift make check-scan NUM_CORES=3
+step stop_pins make check-stop-pins NETLIST=1 NUM_CORES=3
 step four_state make xcheck
 finish_step signoff_top
 
