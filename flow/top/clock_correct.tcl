@@ -124,7 +124,7 @@ proc level_name {level} {
 # the report, or "".
 proc correct_group {name sinks buffer high} {
   lassign [sink_window $sinks] early late
-  if {$early >= $::correct_low && $late <= $high} {
+  if {$early >= $::correct_low - 1e-4 && $late <= $high + 1e-4} {
     return ""
   }
   set pins [lmap sink $sinks { lindex $sink 0 }]
@@ -244,7 +244,7 @@ foreach pass {late early} {
     lassign $group kind name sinks buffer
     lassign [sink_window $sinks] early late
     set high [expr {$kind eq "top" ? min($correct_high, $correct_top_high) : $correct_high}]
-    if {$pass eq "late" && ($kind ne "top" || $late <= $correct_top_high)} continue
+    if {$pass eq "late" && ($kind ne "top" || $late <= $correct_top_high + 1e-4)} continue
     if {$pass eq "late"} {
       set high $correct_top_high
     }

@@ -123,7 +123,7 @@ set cells_before [count_cells]
 remove_fillers
 set masters_before [dict create]
 foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set pins_before [net_pins]
 end_step "fill removed"
@@ -333,13 +333,15 @@ end_step "hold repair"
 report_eco repaired
 end_step "report repaired"
 
-# Lock every cell that the repair left as it was, so that the legalizer
-# moves only new and resized cells
+# Lock every cell that the repair left as it was, in master and place, so
+# that the legalizer moves only new, resized and re-created cells. A delay
+# cell that the clock correction re-creates under its old name sits on its
+# buffer until it is legalized.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
-  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+  if {[dict get $masters_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
