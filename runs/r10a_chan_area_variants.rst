@@ -57,8 +57,10 @@ final density of 65.1%.
 
 Not measured: DRC and LVS of the combined variant (no GDS was streamed),
 power, IR drop, the bench on its netlist, and the top's flat timing with its
-views. None of the variants is in the flow yet: each changes the partition's
-views, so it goes in with the next rebuild of both levels. Scan, the fanout
+views. The combined variant went into the flow with commit ``7247180`` and
+was rebuilt from an empty folder in r13, where the partition's standard
+cells came to the same 247,666 um2 and its sign-off passed in full (DRC,
+LVS, IR drop, bench, gate-level simulation and mutants included). Scan, the fanout
 trees (every net is held to a fanout of 8), the port buffers and the
 route-stage repair (which keeps ``port_accumulate`` under its capacitance
 limit) are needed by a check and stay.

@@ -12,23 +12,23 @@ channel is one hardened partition, `mpla_chan`, placed four times in the top,
 
 ![The top, routed: four partitions along the west edge, solver and SRAMs in the east](runs/images/r09_mpla_top_final.png)
 
-**Status: both levels rebuilt from an empty build folder and signed off;
-`core_clk` skew and insertion still open.** `make signoff` on a clean
-clone of commit `32a0e7a`, with an empty build folder and eight threads,
-rebuilt the partition and the top to GDS and ended `SIGNOFF PASS` at both levels, 28 checks at the partition and 29 at
-the top, with an empty pending list (runs/r09).
-Of the project's own checks, flat timing misses two targets: `core_clk`
-skew across both levels (0.607 ns, limit 0.5 ns) and `core_clk` insertion
-within the top (2.710 ns, limit 2.7 ns). Every other project check passes
-on that run: flat setup, hold, recovery and removal at both corners, the
-other clocks' skew and insertion, utilization and plain channels, scan
-shift with every chain's length equal to its register count, the
-four-state check and the hand-off constraints' read-back. The design is
-therefore not yet signed off as the requirements define it, and the two
-misses stand in `signoff/pending` as the project's own rows. The figures
-below come from that run unless a row names another. The RTL, bench, flow
-and constraints at the head of main are those of `32a0e7a`; later commits
-add run records, documents, the area breakdown script and the pending rows.
+**Status: the flow at the head of main closes `core_clk` by a
+correction on the routed database; its rebuild from an empty folder is
+run r14.** The last complete `make signoff` is r09 (commit `32a0e7a`):
+`SIGNOFF PASS` at both levels, with flat timing missing `core_clk` skew
+(0.607 ns, limit 0.5 ns) and insertion within the top (2.710 ns, limit
+2.7 ns). Since then the ECO stage draws the tree plan's window again from
+the extracted wires and brings every top register group, memory clock pin
+and partition into it (runs/r12), and the partition takes the area
+removals of r10a. Two clean runs of that flow (runs/r13) stopped in the
+top's flow, on the tree plan's own check and on a placement check of the
+second ECO round, and both causes are fixed at the head (commit `2e88739`).
+The second ECO round, rerun by hand on r13's database with those scripts,
+gave flat `core_clk` skew 0.490 ns, insertion 2.669 ns, setup +0.029 ns
+and hold +0.061 ns, with every flat check passing. The partition of r13
+ended `SIGNOFF PASS` with 29 checks at 247,666 um2 of standard cells. The
+two `core_clk` rows stay in `signoff/pending` until a complete run passes
+them. The table's figures are those of r09 unless a row names r13.
 
 **RTL changes since the freeze at `8161a64`.** One, in commit `32a0e7a`:
 `u_readout` drives each partition's `rd_rec_ready` from a registered copy
@@ -150,24 +150,27 @@ chip integration needs, with figures from r09.
 
 ## What is open
 
-- `core_clk` skew across both levels (0.607 ns, limit 0.5 ns) and
-  insertion within the top (2.710 ns, limit 2.7 ns), at the slow corner.
-  The tree stage's plan met both by its own placement estimate (domain
-  2.236 to 2.689 ns), but after routing the partitions' registers came
-  0.125 ns later and the top's latest 0.062 ns later. A second attempt
-  (runs/r10) hung each partition's `core_clk` pin on a buffer of its own
-  and allowed for those growths: the partitions' registers came 0.33 ns
-  earlier, but the allowance for them was then wrong, the window was set
-  late, and flat timing read 0.701 ns of skew and 2.862 ns of insertion. A
-  third attempt (runs/r11) took its allowances from r10 and met the
-  insertion target (2.615 ns) with the lowest skew (0.590 ns), but the
-  divider's registers came 0.2 ns earlier than planned and two setup
-  paths failed (-0.538 ns flat). The flow therefore stays that of r09
-  (commit `32a0e7a`). The next attempt should time the groups' delays on
-  the routed tree, in a stage on the routed database, rather than at the
-  placement estimate.
-- The stop and restart latencies are placed from the controller's
-  specified timing, not observed at the pins (above).
+- `core_clk` skew across both levels and insertion within the top, at the
+  slow corner, until a complete run passes them. r09 missed both (0.607 ns
+  and 2.710 ns). Three plans in the tree stage missed them (r09 to r11),
+  since routing moved groups by up to 0.2 ns from the placement estimate.
+  The fourth attempt corrects the routed tree in the ECO stage (r12, r13),
+  and the hand-rerun second round of r13 met both at 0.490 ns and
+  2.669 ns. The skew has 0.010 ns to spare, and the partitions' latest
+  register came 0.019 ns later in flat timing than the stage estimates.
+  The memories' clock pins now count in the skew, as sinks of the domain.
+- The bench used by sign-off places the stop and restart pin events from
+  the controller's specified timing. `make check-stop-pins` observes them
+  at the partition pins on a patched copy of the bench, on the RTL and
+  (with `NETLIST=1`) on both levels' netlists. On the netlists of r09 every
+  one of 16 events per run came on the placed edge. It has not yet run on a
+  netlist of the head's flow.
+- Of the 17 rows of the interface's table of requests that meet, the bench
+  checks the outcome of 7, partly checks 4, exercises 3 without checking
+  the outcome, and never makes 3 meet: a second `CH_CMD` overtaking a STOP
+  while the channel drains, a `CORE_STAT[4]` read in the cycle of a new
+  abort, and a status read in the cycle that the status changes. Reading
+  the RTL found no outcome that differs from the document.
 - `scripts/check_frontends.sh` proves that Yosys's own reader and
   `read_slang` elaborate the partition alike. For the whole top the proof is
   undecided, because the two readers name the solver's array registers
@@ -182,21 +185,15 @@ chip integration needs, with figures from r09.
   9,000 cells for the partition and 38,000 for the top with `NUM_MULT` = 1;
   four partitions and the top come to about 73,400, near the 75,000 of the
   requirements. This is not a miss, and nothing was padded or cut.
-- Area growth of the partition from 212,985 um2 at floorplan to
-  265,254 um2 at sign-off (+52,269 um2), by kind as
+- Area growth of the partition from 212,985 um2 at floorplan, by kind as
   `scripts/area_breakdown.tcl` classes every instance of each stage's
-  database: clock tree buffers +26,623 um2 (630 cells, mostly
-  `sg13g2_buf_16` on the 2.8 mm trunks), hold delay cells +12,390 um2
-  (759 cells, at a hold margin of 0.10 ns), slew, capacitance and fanout
-  buffers +11,100 um2, port buffers +1,960 um2 and antenna diodes
-  +207 um2. The floorplan figure already holds scan (+34,575 um2 over the
-  plain registers) and split tie cells (+8,266 um2). Runs of the partition
-  flow from the tree stage (runs/r10a) showed that 17,588 um2 can come out
-  with sign-off timing, layout and the project's checks still passing: a
-  hold margin of 0.05 ns (0.10 ns kept at the bank clock pins), leaf clock
-  buffers of `sg13g2_buf_8`, and tie cells shared after legalization. They
-  change the partition's views, so they wait for the next rebuild of both
-  levels, and DRC, LVS and the bench on that netlist have not been run.
+  database. r13 took out what no check needs (r10a): a hold margin of
+  0.05 ns with 0.10 ns kept at the bank clock pins, leaf clock buffers of
+  `sg13g2_buf_8` and tie cells shared after legalization. The partition
+  then came to 247,666 um2 (265,254 um2 in r09): clock tree buffers
+  +17,805 um2, slew, capacitance and fanout buffers +11,106 um2, hold
+  delay cells +8,669 um2, port buffers +1,960 um2 and diodes +196 um2 over
+  the floorplan's logic, scan (+34,575 um2) and ties (3,324 um2).
 
 ## Layout of the repository
 
@@ -228,13 +225,17 @@ The test command is:
 It runs the model tests, `signoff run --only lock,design,bench,mutants` on
 both levels, the partition flow through placement with the floorplan check,
 the top's synthesis, `signoff run --early` on both levels and the four-state
-check. Other targets: `make chan-place`, `make chan-final` (partition to GDS),
+check, and the stop and restart check at the partition pins with its fault
+target. Other targets: `make chan-place`, `make chan-final` (partition to GDS),
 `make top-synth`, `make top-place`, `make top-eco` (the routed top's ECO),
 `make top-final` (top to GDS),
 `make handoff` (GDS, LEF, Liberty and SPEF of three corners, the netlist,
 and stand-alone SDC for each mode and corner of both levels under
 `build/handoff`, each read back and held to the flow's slack),
-`make check-scan-order-fault` (the scan check failing on a bad chain order), `make area-breakdown` (the partition's cell area by kind at each stage), `make signoff` (both levels rebuilt
+`make check-scan-order-fault` (the scan check failing on a bad chain order),
+`make check-stop-pins` and `make check-stop-pins-fault` (stop and restart
+events observed at the partition pins, and the check failing on a lowered
+limit and a wrong probe), `make area-breakdown` (the partition's cell area by kind at each stage), `make signoff` (both levels rebuilt
 and signed off, then the project's own checks), `make check-flat-timing`,
 `make check-scan`, `make check-layout`, `make chan-clock-check` and
 `make xcheck`.
