@@ -8,7 +8,7 @@ connect its pins and run your TopMetal2 grid across its supply straps. The
 partition's views are handed over as well, for timing, LVS and DRC through
 the hierarchy, but nothing of the chip connects to a partition directly.
 
-Every figure below comes from run r09, commit ``32a0e7a``, in which
+Every figure below comes from run r14, commit ``2e88739``, in which
 ``make signoff`` rebuilt both levels from an empty build folder on a clean
 clone of that commit, wrote their final databases and hand-off views and
 ran the project's checks on them.
@@ -54,24 +54,24 @@ clock with its early and late arrival, and the flow's worst slack at that
 corner. ``make handoff`` reads every file back in a fresh session with the
 handed-off netlist, Liberty and parasitics alone, and fails if the worst
 setup or hold slack, over all paths or over the port paths, differs from the
-flow's by more than 2 ps. In r09 all twelve files read back without a
+flow's by more than 2 ps. In r14 all twelve files read back without a
 message and gave the flow's figures:
 
 ========== ===== ======= ============ ========== ============== =============
 Level      Mode  Corner  Setup (ns)   Hold (ns)  Setup, ports   Hold, ports
 ========== ===== ======= ============ ========== ============== =============
-mpla_chan  func  slow    +1.3653      +0.1702    +1.6951        +0.6403
-mpla_chan  func  fast    +2.5113      +0.0621    +2.5113        +0.1293
-mpla_chan  func  typ     +2.3597      +0.1100    +2.3597        +0.3216
-mpla_chan  shift slow    +2.5841      +0.1702    +2.5841        +0.6403
-mpla_chan  shift fast    +6.3935      +0.0621    +6.3935        +0.1293
-mpla_chan  shift typ     +5.0332      +0.1100    +5.0332        +0.3216
-mpla_top   func  slow    +0.0507      +0.1650    +1.0825        +0.2984
-mpla_top   func  fast    +1.0065      +0.0683    +1.0065        +0.0851
-mpla_top   func  typ     +1.3345      +0.1257    +1.3345        +0.1604
-mpla_top   shift slow    +1.2296      +0.1988    +10.0032       +0.2984
-mpla_top   shift fast    +2.7791      +0.0682    +10.5177       +0.0851
-mpla_top   shift typ     +2.2598      +0.1358    +10.3659       +0.1604
+mpla_chan  func  slow    +1.3659      +0.1214    +1.6776        +0.6311
+mpla_chan  func  fast    +2.5092      +0.0503    +2.5092        +0.1225
+mpla_chan  func  typ     +2.3437      +0.0909    +2.3437        +0.3142
+mpla_chan  shift slow    +2.9028      +0.1214    +2.9028        +0.6311
+mpla_chan  shift fast    +6.4896      +0.0503    +6.4896        +0.1225
+mpla_chan  shift typ     +5.2338      +0.0909    +5.2338        +0.3142
+mpla_top   func  slow    +0.0682      +0.2279    +1.3026        +0.2930
+mpla_top   func  fast    +0.9828      +0.0659    +0.9828        +0.0831
+mpla_top   func  typ     +1.2977      +0.1366    +1.2977        +0.1594
+mpla_top   shift slow    +1.1098      +0.2352    +9.9663        +0.2930
+mpla_top   shift fast    +2.6515      +0.0668    +10.5059       +0.0831
+mpla_top   shift typ     +2.1199      +0.1486    +10.3467       +0.1594
 ========== ===== ======= ============ ========== ============== =============
 
 The port columns give the worst of the paths from the inputs and to the
@@ -133,13 +133,13 @@ The specification allows a static IR drop of 3% on each rail and shares it,
 drop in your grid down to the top's straps is outside that budget.
 
 The sign-off of each level reports these worst static drops, which add to
-0.189% on VDD and 0.220% on VSS:
+0.210% on VDD and 0.230% on VSS:
 
 ========== ==================== ====================
 Level      VDD                  VSS
 ========== ==================== ====================
-mpla_chan  0.079% (0.949 mV)    0.057% (0.689 mV)
-mpla_top   0.110% (1.32 mV)     0.163% (1.96 mV)
+mpla_chan  0.072% (0.867 mV)    0.062% (0.744 mV)
+mpla_top   0.138% (1.65 mV)     0.168% (2.02 mV)
 ========== ==================== ====================
 
 Clocks
@@ -160,7 +160,7 @@ registers as clock tree arcs (``min_clock_tree_path`` and
 ``max_clock_tree_path``). The table gives them in ns for the rising edge at
 the registers. The views are written without a driving cell at the pins, so
 they start from an ideal edge. With the flow's driver and derates
-``make chan-clock-check`` reads 2.154 ns for ``ch_clk`` and 1.784 ns for
+``make chan-clock-check`` reads 2.172 ns for ``ch_clk`` and 1.790 ns for
 ``core_clk`` at the slow corner.
 
 ========== ================== ===================== ==================
@@ -168,15 +168,15 @@ Corner     ``ch_clk``,        ``ch_clk``,           ``core_clk``
            rising-edge        falling-edge capture
            registers          registers
 ========== ================== ===================== ==================
-slow       1.336 to 1.644     1.551 to 1.649        1.052 to 1.307
-typ        0.909 to 1.122     1.054 to 1.123        0.709 to 0.908
-fast       0.652 to 0.818     0.750 to 0.803        0.503 to 0.664
+slow       1.324 to 1.640     1.495 to 1.576        1.006 to 1.300
+typ        0.899 to 1.106     1.018 to 1.068        0.685 to 0.871
+fast       0.642 to 0.797     0.728 to 0.762        0.489 to 0.618
 ========== ================== ===================== ==================
 
 The top's insertion is taken from flat timing of both levels
 (``make check-flat-timing``) at the slow corner. The table gives the latest
 arrival in ns from the top's clock pin, and the spread of each domain over
-the registers of both levels. For the channel clocks the figures range over
+the register and memory clock pins of both levels. For the channel clocks the figures range over
 the four clocks.
 
 ==================== ================= ================= =================
@@ -184,16 +184,17 @@ Clock                Top's registers   Partitions'       Spread, both
                      (limit 2.7 ns)    registers         levels
                                        (limit 4.6 ns)    (limit 0.5 ns)
 ==================== ================= ================= =================
-``ch0_clk`` to       2.440 to 2.485    2.611 to 2.648    0.317 to 0.320
+``ch0_clk`` to       2.444 to 2.484    2.589 to 2.643    0.332
 ``ch3_clk``
-``core_clk``         2.710             2.814             0.607
-``pclk``             1.577             none              0.228
+``core_clk``         2.581             2.686             0.478
+``pclk``             1.520             none              0.215
 ==================== ================= ================= =================
 
 The top's own Liberty views also carry clock tree arcs, but these do not
-agree with flat timing. At the slow corner the maximum arc of ``core_clk`` is
-1.352 ns against the 2.710 ns above, and at the typical corner its minimum
-arc (1.305 ns) is larger than its maximum (0.837 ns). Do not take the top's
+agree with flat timing. In r09 the maximum arc of ``core_clk`` at the slow corner
+was 1.352 ns against 2.710 ns in flat timing, and at the typical corner its minimum
+arc (1.305 ns) was larger than its maximum (0.837 ns). The views of r14 were
+not compared again. Do not take the top's
 arcs as its insertion. Use the figures above, and at the other corners the
 reference arrivals in the header of each hand-off SDC.
 
@@ -275,8 +276,8 @@ of 3.9 ns means that you deliver ``res_tready`` at most 3.9 ns after the
 it until that edge. An output maximum of 3.9 ns leaves you the last 3.9 ns
 before the next such edge, your setup included, and a minimum of 0.0 means
 that your capture needs no hold past the edge. The header of each hand-off
-SDC gives that arrival for its corner (at ``slow``, 2.277 ns early and
-2.516 ns late for ``core_clk``, 1.325 ns and 1.464 ns for ``pclk``). Either
+SDC gives that arrival for its corner (at ``slow``, 2.111 ns early and
+2.333 ns late for ``core_clk``, 1.298 ns and 1.435 ns for ``pclk``). Either
 clock your interface registers at that arrival, or take it into your own
 budget.
 
@@ -341,19 +342,18 @@ every bit after that number of cycles.
 What is not signed off
 ----------------------
 
-In r09 both levels end ``SIGNOFF PASS``, the partition with 28 checks
-passed and the top with 29. Of the project's own checks, flat timing misses
-two ``core_clk`` targets at the slow corner:
-
-- The skew across both levels is 0.607 ns against 0.5 ns.
-- The insertion within the top is 2.710 ns against 2.7 ns.
-
-Every other check of r09 passes. These are flat setup, hold, recovery and
-removal at both corners, the other clocks' skew and insertion, the layout
-check, scan shift, the partition's clock tree check, the four-state check
-and the read-back of the hand-off constraints. Until ``core_clk`` meets both
-targets the design is not signed off, and the views above are those of the
-r09 database.
+In r14 the partition ends ``SIGNOFF PASS`` with 29 checks, and
+``signoff run --release`` passes on it with 30. The top ends ``SIGNOFF FAIL``
+on one check, ``electrical``: the coefficient memory's outputs
+``A_DOUT[22]``, ``A_DOUT[15]`` and ``A_DOUT[12]`` drive up to 71.3, 69.9 and
+65.7 fF at the slow corner against the memory's limit of 64 fF. Its 29 other
+checks pass, and so does every project check of the run: flat setup, hold,
+recovery and removal at both corners, the skew and insertion of every clock
+(``core_clk`` skew 0.478 ns and insertion 2.581 ns at the slow corner), the
+layout check, scan shift, the partition's clock tree check, the stop and
+restart check at the partition pins, the four-state check and the read-back
+of the hand-off constraints. Until that check passes the top is not signed
+off, and the views above are those of the r14 database.
 
 The comparison of the two Verilog front ends is not part of ``make signoff``.
 It proves that they read the partition alike and leaves the whole top

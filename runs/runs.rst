@@ -27,6 +27,10 @@ r10a     mpla_chan    sign-off       +1.37  0.00   +0.05  0        0     247,666
 r10      mpla_top     route, flat    +0.10  0.00   +0.05  0        0     -         r10_top_partition_clock_pins
 r11      mpla_top     route, flat    -0.33  -0.50  +0.05  0        0     816,671   r11_top_plan_allowances
 r12      mpla_top     ECO, flat      +0.07  0.00   +0.06  0        0     -         r12_top_routed_clock_correction
+r13c     mpla_chan    sign-off       +1.37  0.00   +0.05  0        0     247,666   r13_clean_signoff_attempts (SIGNOFF PASS)
+r13      mpla_top     ECO (stopped)  +0.03  0.00   +0.06  0        0     -         r13_clean_signoff_attempts
+r14c     mpla_chan    sign-off       +1.37  0.00   +0.05  0        0     247,666   r14_clean_signoff (SIGNOFF PASS, release)
+r14      mpla_top     sign-off       +0.07  0.00   +0.07  0        0     820,738   r14_clean_signoff (SIGNOFF FAIL, electrical)
 ======== ============ ============== ====== ====== ====== ======== ===== ========= =============================
 
 The r10, r11 and r12 figures are the flow's own after its ECO stage, as the

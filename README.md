@@ -10,25 +10,24 @@ the result stream and the four channel clock and reset controllers. The
 channel is one hardened partition, `mpla_chan`, placed four times in the top,
 `mpla_top`.
 
-![The top, routed: four partitions along the west edge, solver and SRAMs in the east](runs/images/r09_mpla_top_final.png)
+![The top, routed: four partitions along the west edge, solver and SRAMs in the east](runs/images/r14_mpla_top_final.png)
 
-**Status: the flow at the head of main closes `core_clk` by a
-correction on the routed database; its rebuild from an empty folder is
-run r14.** The last complete `make signoff` is r09 (commit `32a0e7a`):
-`SIGNOFF PASS` at both levels, with flat timing missing `core_clk` skew
-(0.607 ns, limit 0.5 ns) and insertion within the top (2.710 ns, limit
-2.7 ns). Since then the ECO stage draws the tree plan's window again from
-the extracted wires and brings every top register group, memory clock pin
-and partition into it (runs/r12), and the partition takes the area
-removals of r10a. Two clean runs of that flow (runs/r13) stopped in the
-top's flow, on the tree plan's own check and on a placement check of the
-second ECO round, and both causes are fixed at the head (commit `2e88739`).
-The second ECO round, rerun by hand on r13's database with those scripts,
-gave flat `core_clk` skew 0.490 ns, insertion 2.669 ns, setup +0.029 ns
-and hold +0.061 ns, with every flat check passing. The partition of r13
-ended `SIGNOFF PASS` with 29 checks at 247,666 um2 of standard cells. The
-two `core_clk` rows stay in `signoff/pending` until a complete run passes
-them. The table's figures are those of r09 unless a row names r13.
+**Status: not signed off. The partition is signed off; the top misses
+one sign-off check.** `make signoff` on a clean clone of commit `2e88739`,
+with an empty build folder and eight threads, rebuilt both levels to GDS
+(runs/r14). The partition ended `SIGNOFF PASS` with 29 checks, and
+`signoff run --release` then passed on it too (30 checks). The top ended
+`SIGNOFF FAIL` on one check, `electrical`: three outputs of the
+coefficient memory (`u_solver/u_coef/u_macro/A_DOUT[22]`, `[15]` and
+`[12]`) drive up to 71.3 fF against the memory's 64 fF limit. Its 29 other
+checks passed, DRC, LVS, timing and IR drop among them. That miss stands in
+`signoff/pending`, and release 1.0 is not declared. Every project check
+passed on r14: flat timing at both corners, with `core_clk` skew across
+both levels at 0.478 ns (limit 0.5 ns) and insertion within the top at
+2.581 ns (limit 2.7 ns), both of which r09 missed. The layout and channel
+check, scan shift, the stop and restart check at the partition pins on RTL
+and netlists, the four-state check and the hand-off passed as well. The
+figures below come from r14 unless a row names another run.
 
 **RTL changes since the freeze at `8161a64`.** One, in commit `32a0e7a`:
 `u_readout` drives each partition's `rd_rec_ready` from a registered copy
@@ -39,66 +38,86 @@ T1), and the bench figures are the same.
 
 ## Targets and measured results
 
-"Bench" rows come from `signoff run signoff/mpla_top.toml` in r09, whose
+"Bench" rows come from `signoff run signoff/mpla_top.toml` in r14, whose
 bench, coverage, mutant and gate-level runs were part of the sign-off.
-CI (`make ci`) passed on clean clones of commits `32a0e7a` (with three
-threads) and `63acb27` (through `.ci/run`), 9 passed and 0 failed each.
+CI (`make ci`, 11 steps) passed through `.ci/run` on a clean clone of
+commit `9077968`, whose flow, RTL and bench are those of r14.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
 | Samples accepted per clock per running channel | 4.0 | 4.0 | bench `workload` |
 | Prediction values per core clock | 1.0 | 1.0 | bench `workload` |
-| Stop latency, `run` falling at the partition pins to the last beat taken | 5 edges | 0 | bench `stop_restart` (see below) |
-| Restart latency, first gated edge at the partition pins to the first beat taken | 7 edges | 2 | bench `stop_restart` (see below) |
+| Stop latency, `run` falling at the partition pins to the last beat taken | 5 edges | 0 | bench `stop_restart`; observed at the pins by `make check-stop-pins`, RTL and netlists |
+| Restart latency, first gated edge at the partition pins to the first beat taken | 7 edges | 2 | as above |
 | Stop and restart latency from the APB write | 10, 12 edges | 4, 6 | bench `stop_restart` |
 | Fit time, 127 observations, `NUM_MULT` = 1 (as built) | (figure) | 9,185 core_clk cycles | bench `workload` |
-| Cells, partition and top (locked `cells`: 18,000 and 30,000) | 1.5 times `cells` | 8,852 and 37,983 synthesized (35,468 without buffers and ties, as `size` counts) | sign-off `size`, r09 |
-| Die area, partition | 1,557,000 um2 | 1,463,021 um2 (2,784.48 x 525.42 um) | sign-off, r09 |
-| Die area, top | 7,677,000 um2 | 7,552,400 um2 (3,462.72 x 2,181.06 um) | sign-off, r09 |
-| Utilization at floorplan, partition and top | 56% | 56.00%, 50.62% (53.59% placed) | flow logs, r09 |
-| Final density (scan, trees, repair, diodes; not a miss) | (report) | 69.74%, 61.26% | `make check-layout`, r09 |
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | r09 |
-| Partition setup, slow / hold, fast | >= 0 | +1.365 ns / +0.062 ns | sign-off, r09 |
-| Partition DRC, LVS, IR drop | 0, clean, 1.5% | 0 markers of 862 rules, clean, 0.079% (VDD) | sign-off, r09 |
-| Partition clock skew and insertion, slow | 0.5 ns, 2.7 ns | ch_clk 0.339 / 2.154 ns, core_clk 0.268 / 1.784 ns | `make chan-clock-check`, r09 |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks, `signoff/pending` empty | r09 |
-| Top setup, slow / hold, fast | >= 0 | +0.051 ns / +0.068 ns (+0.022 / +0.013 ns in r08) | sign-off, r09 |
-| Top DRC, LVS, IR drop | 0, clean, 1.5% | 0 markers of 862 rules, clean, 0.163% (VSS) | sign-off, r09 |
-| Top power, workload, typical | (figure) | 76.2 mW (74.6 mW in r08) | sign-off, r09 |
-| Mutants, partition / top | 26 of 30 all, 14 of 20 control | 27 of 30, 15 of 20 / 27 of 30, 19 of 20 | sign-off, r09 |
-| Line and branch coverage | 90% | partition 99.7% lines, 98.2% branches; top 98.4%, 97.0% | sign-off, r09 |
-| Four-state reset check (Icarus) | no unknown control | 0 unknown of 38 | `make xcheck`, r09 |
-| Flat setup across both levels, slow | >= 0 | +0.125 ns `core_clk`, every clock met (-0.050 ns in r08) | `make check-flat-timing`, r09 |
-| Flat hold, recovery, removal, both corners | >= 0 | pass, hold +0.165 ns or more | `make check-flat-timing`, r09 |
-| Clock skew across both levels, slow | 0.5 ns | ch*_clk 0.317 to 0.320 ns, pclk 0.228 ns, core_clk 0.607 ns (miss; 0.814 ns in r08) | `make check-flat-timing`, r09 |
-| Clock insertion, top pin to channel flops, slow | 4.6 ns | 2.61 to 2.81 ns | `make check-flat-timing`, r09 |
-| Clock insertion within the top, slow | 2.7 ns | ch*_clk 2.44 to 2.49 ns, pclk 1.58 ns, core_clk 2.710 ns (miss; 2.95 ns in r08) | `make check-flat-timing`, r09 |
-| Scan shift, every chain of both levels | every bit, length = registers | 2 partition chains, 6 top chains, each as long in cycles as in registers | `make check-scan`, r09 |
-| Plain channels, top | at most 25 um, wires and repeaters only | 22.68 um, 0 logic cells, none moved by the ECO stage | `make check-layout`, r09 |
-| Hand-off constraints, both levels | stand alone, same slack | 6 files per level (func and shift at three corners), each read back within 2 ps of the flow's slack | `make handoff`, r09 |
+| Cells, partition and top (locked `cells`: 18,000 and 30,000) | 1.5 times `cells` | 8,852 and 37,983 synthesized (35,468 without buffers and ties, as `size` counts) | sign-off `size` |
+| Die area, partition | 1,557,000 um2 | 1,463,021 um2 (2,784.48 x 525.42 um) | sign-off |
+| Die area, top | 7,677,000 um2 | 7,552,400 um2 (3,462.72 x 2,181.06 um) | sign-off |
+| Utilization at floorplan, partition and top | 56% | 56.00%, 50.62% (53.50% placed) | flow logs |
+| Final density (scan, trees, repair, diodes; not a miss) | (report) | 65.12%, 61.50% | `make check-layout` |
+| Partition standard-cell area | (figure) | 247,666 um2 (265,254 um2 in r09) | sign-off, `make area-breakdown` |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; `--release` `SIGNOFF PASS`, 30 checks | sign-off |
+| Partition setup, slow / hold, fast | >= 0 | +1.366 ns / +0.050 ns | sign-off |
+| Partition DRC, LVS, IR drop | 0, clean, 1.5% | 0, clean, 0.072% (VDD, 0.867 mV) | sign-off |
+| Partition clock skew and insertion, slow | 0.5 ns, 2.7 ns | ch_clk 0.350 / 2.172 ns, core_clk 0.309 / 1.790 ns | `make chan-clock-check` |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 29 passed, `electrical` failed (memory output capacitance, above) | sign-off |
+| Top setup, slow / hold, fast | >= 0 | +0.068 ns / +0.066 ns | sign-off |
+| Top DRC, LVS, IR drop | 0, clean, 1.5% | 0, clean, 0.168% (VSS, 2.02 mV) | sign-off |
+| Top power, workload, typical | (figure) | 73.4 mW (76.2 mW in r09) | sign-off |
+| Mutants, partition / top | 26 of 30 all, 14 of 20 control | 27 of 30, 15 of 20 / 27 of 30, 19 of 20 | sign-off |
+| Line and branch coverage | 90% | partition 99.7% lines, 98.2% branches; top 98.4%, 97.0% | sign-off |
+| Four-state reset check (Icarus) | no unknown control | pass | `make xcheck` |
+| Flat setup across both levels, slow | >= 0 | `core_clk` +0.068 ns, every clock met | `make check-flat-timing` |
+| Flat hold, recovery, removal, both corners | >= 0 | pass, hold +0.050 ns or more | `make check-flat-timing` |
+| Clock skew across both levels, slow (register and memory clock pins) | 0.5 ns | ch*_clk 0.332 ns, pclk 0.215 ns, core_clk 0.478 ns (0.607 ns in r09) | `make check-flat-timing` |
+| Clock insertion, top pin to channel flops, slow | 4.6 ns | 2.59 to 2.69 ns | `make check-flat-timing` |
+| Clock insertion within the top, slow | 2.7 ns | ch*_clk 2.44 to 2.48 ns, pclk 1.52 ns, core_clk 2.581 ns (2.710 ns in r09) | `make check-flat-timing` |
+| Scan shift, every chain of both levels | every bit, length = registers | 2 partition chains, 6 top chains, each as long in cycles as in registers | `make check-scan` |
+| Plain channels, top | at most 25 um, wires and repeaters only | 22.68 um, 0 logic cells | `make check-layout` |
+| Hand-off constraints, both levels | stand alone, same slack | 12 files, each read back within 2 ps of the flow's slack | `make handoff` |
 
-The stop and restart latencies are referenced to the partition pins but
-placed from the channel controller's specified timing, since the sign-off
-command does not let the bench probe inside the design (its `design`
-check). The bench counts beats from the APB write and places `run` falling,
-and the first gated edge, on the controller's earliest specified edges. A
-simulation with probes at the pins, kept out of the project for that reason,
-saw every one of 72 events on those edges. Fit figures rest on the SRAMs'
-kit views; SRAM timing is the kit's Liberty at each corner.
+The bench used by sign-off places the stop and restart pin events from the
+channel controller's specified timing, since the sign-off command does not
+let its bench probe inside the design (its `design` check). `make
+check-stop-pins` runs a patched copy of that bench which probes each
+partition's `ch_clk` and `run` pins. In r14 it saw every one of 16 events
+per run on the placed edge, on the RTL and on both levels' final netlists
+(from ones and from three random starts). Fit figures rest on the SRAMs'
+kit views, and SRAM timing is the kit's Liberty at each corner.
 
 ## Hand-off
 
-`make handoff`, run by `make signoff` in r09 on commit `32a0e7a`, wrote
+`make handoff`, run by `make signoff` in r14 on commit `2e88739`, wrote
 under `build/handoff/mpla_chan` and `build/handoff/mpla_top`: the GDS (the
 top's with the partition's, the cells' and the SRAMs' layouts merged in),
 the LEF abstract, Liberty and SPEF for the slow, fast and typical corners,
 the final netlist, and stand-alone SDC for the modes `func` and `shift` at
 each corner. Each SDC was read back with the netlist, Liberty and SPEF
 alone and gave the flow's slack within 2 ps. doc/integration.rst gives what
-chip integration needs, with figures from r09.
+chip integration needs, with figures from r14.
 
 ## What is closed
 
+- `core_clk` skew across both levels and insertion within the top
+  (0.607 ns and 2.710 ns in r09, limits 0.5 ns and 2.7 ns). Three plans in
+  the tree stage missed them (r09 to r11), because routing moved register
+  groups by up to 0.2 ns from the placement estimate. The fourth attempt
+  keeps the plan and corrects the routed tree in the ECO stage: it draws the
+  window again from the extracted wires and brings every top register
+  group, memory clock pin and partition into it by the plan's delay levels,
+  a partition by a delay cell ahead of its pin's own buffer (runs/r12,
+  r13). r14 met both at 0.478 ns and 2.581 ns, with flat setup +0.068 ns.
+  The skew now counts the memories' clock pins as sinks of the domain. The
+  stage also takes out strings of single-load repair buffers on failing
+  setup paths (49 buffers on one divider net in r11).
+- Area growth of the partition: the removals of r10a are in the flow, and
+  the partition came to 247,666 um2 of standard cells in r14 (265,254 um2
+  in r09), with its sign-off passing in full.
+- Stop and restart at the partition pins: `make check-stop-pins` observes
+  the pin events on a patched copy of the bench, on the RTL and on both
+  levels' final netlists, and `make check-stop-pins-fault` shows it failing
+  on a lowered limit and on a probe of the wrong pin.
 - Flat setup misses of r08. The readout path now starts at a register in
   `u_readout`, and flat `core_clk` setup is +0.125 ns at slow in r09, every
   clock met at both corners. The two analyses of one top-level path still
@@ -115,8 +134,7 @@ chip integration needs, with figures from r09.
   each partition's `core_clk` pin on a buffer of its own takes the lumped load off the top's tree. In r10, flat timing
   and the ECO stage's own timing, which reads the partitions by their
   views as sign-off does, then gave the same worst `core_clk` slack
-  (+0.097 ns). That change is not in the flow yet (below), and no sign-off
-  run has been made with it.
+  (+0.097 ns). That change is in the flow since r13.
 - Plain channels: every legalization of the top keeps logic out of them,
   and `make check-layout` passes on the placed and final databases. The ECO
   stage no longer moves cells or trims the clock tree.
@@ -142,7 +160,7 @@ chip integration needs, with figures from r09.
   synthesized and on the final netlist of each level (from three random
   starts and from all ones), and `equiv` proves the final netlist equal to
   the synthesized one (every output, register next state, clock, reset and
-  macro input). Both passed at both levels in r09. `gatesim` covers a reader
+  macro input). Both passed at both levels in r09 and r14. `gatesim` covers a reader
   fault only as far as the bench exercises it; no sign-off item proves the
   synthesized netlist equal to the RTL. The project's own reader comparison
   (`scripts/check_frontends.sh`) is not a sign-off item; for the top its
@@ -150,21 +168,24 @@ chip integration needs, with figures from r09.
 
 ## What is open
 
-- `core_clk` skew across both levels and insertion within the top, at the
-  slow corner, until a complete run passes them. r09 missed both (0.607 ns
-  and 2.710 ns). Three plans in the tree stage missed them (r09 to r11),
-  since routing moved groups by up to 0.2 ns from the placement estimate.
-  The fourth attempt corrects the routed tree in the ECO stage (r12, r13),
-  and the hand-rerun second round of r13 met both at 0.490 ns and
-  2.669 ns. The skew has 0.010 ns to spare, and the partitions' latest
-  register came 0.019 ns later in flat timing than the stage estimates.
-  The memories' clock pins now count in the skew, as sinks of the domain.
-- The bench used by sign-off places the stop and restart pin events from
-  the controller's specified timing. `make check-stop-pins` observes them
-  at the partition pins on a patched copy of the bench, on the RTL and
-  (with `NETLIST=1`) on both levels' netlists. On the netlists of r09 every
-  one of 16 events per run came on the placed edge. It has not yet run on a
-  netlist of the head's flow.
+- Top sign-off `electrical`: the coefficient memory's outputs
+  `A_DOUT[22]`, `[15]` and `[12]` drive up to 71.3, 69.9 and 65.7 fF at the
+  slow corner against the memory's limit of 64 fF (r14, row in
+  `signoff/pending`). `[22]` and `[15]` each drive a single `sg13g2_buf_8`
+  repeater, so most of the load is wire. The check passed in r09. In r14
+  the tree stage hung this memory's clock on a net of the `core_clk` plan,
+  at 2.505 ns against the registers' mean of 2.367 ns, and the ECO stage's
+  correction left it alone. Why the repeaters sit far from the pins has not
+  been traced, and a repair of these nets in the ECO stage has not been
+  written or run. Until then the top is not
+  signed off and release 1.0 is not declared.
+- The `core_clk` skew is met with 0.022 ns to spare (0.478 ns). The ECO
+  stage counts the partitions 0.07 ns later than their views give, the
+  difference that flat timing measured in r12, and in r13 the partitions'
+  latest register still came 0.019 ns later than that estimate.
+- One control mutant of the top survives in r14 (19 of 20, limit 14):
+  `rtl/top/stream_out.v` line 43, the match for `fit_valid` inverted in
+  the packet choice. It has not been answered with a better test.
 - Of the 17 rows of the interface's table of requests that meet, the bench
   checks the outcome of 7, partly checks 4, exercises 3 without checking
   the outcome, and never makes 3 meet: a second `CH_CMD` overtaking a STOP
@@ -185,16 +206,6 @@ chip integration needs, with figures from r09.
   9,000 cells for the partition and 38,000 for the top with `NUM_MULT` = 1;
   four partitions and the top come to about 73,400, near the 75,000 of the
   requirements. This is not a miss, and nothing was padded or cut.
-- Area growth of the partition from 212,985 um2 at floorplan, by kind as
-  `scripts/area_breakdown.tcl` classes every instance of each stage's
-  database. r13 took out what no check needs (r10a): a hold margin of
-  0.05 ns with 0.10 ns kept at the bank clock pins, leaf clock buffers of
-  `sg13g2_buf_8` and tie cells shared after legalization. The partition
-  then came to 247,666 um2 (265,254 um2 in r09): clock tree buffers
-  +17,805 um2, slew, capacitance and fanout buffers +11,106 um2, hold
-  delay cells +8,669 um2, port buffers +1,960 um2 and diodes +196 um2 over
-  the floorplan's logic, scan (+34,575 um2) and ties (3,324 um2).
-
 ## Layout of the repository
 
 | Path | Contents |
