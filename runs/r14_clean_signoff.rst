@@ -23,7 +23,8 @@ Verdicts
 
 The third pin over at slow is ``A_DOUT[12]`` (65.75 fF). ``A_DOUT[22]`` and
 ``A_DOUT[15]`` each drive one ``sg13g2_buf_8`` repeater (``wire18236``,
-``wire18258``), so most of the load is wire. The check passed in r09. The
+``wire18258``), so most of the load is wire. The three repeaters stand 173
+to 267 um from the pins (cell origin to pin, Manhattan). The check passed in r09. The
 tree stage hung this memory's clock on a net of the ``core_clk`` plan, at
 2.505 ns against the registers' mean of 2.367 ns, and the ECO stage left it
 there. Why the repeaters stand far from the pins was not traced in this

@@ -33,8 +33,8 @@ r14c     mpla_chan    sign-off       +1.37  0.00   +0.05  0        0     247,666
 r14      mpla_top     sign-off       +0.07  0.00   +0.07  0        0     820,738   r14_clean_signoff (SIGNOFF FAIL, electrical)
 ======== ============ ============== ====== ====== ====== ======== ===== ========= =============================
 
-The r10, r11 and r12 figures are the flow's own after its ECO stage, as the
-runs were judged by flat timing alone; r10a is the best variant of the partition's
+The r10, r11, r12 and r13 (top) figures are the flow's own after its ECO
+stage, as the runs were judged by flat timing alone; r10a is the best variant of the partition's
 area runs, timed by sign-off's ``--only timing``. The r02 area includes the two top SRAMs (129,200 um2). The r04 WNS is that of the
 worst clock (the sample bus on ``ch*_clk`` with ideal clocks), and its TNS is
 the sum over all clocks. ``core_clk`` alone is at -0.043 ns. The r04 hold is

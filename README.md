@@ -172,7 +172,9 @@ chip integration needs, with figures from r14.
   `A_DOUT[22]`, `[15]` and `[12]` drive up to 71.3, 69.9 and 65.7 fF at the
   slow corner against the memory's limit of 64 fF (r14, row in
   `signoff/pending`). `[22]` and `[15]` each drive a single `sg13g2_buf_8`
-  repeater, so most of the load is wire. The check passed in r09. In r14
+  repeater, so most of the load is wire. The three repeaters stand 173 to
+  267 um from the pins (cell origin to pin, Manhattan). The check passed in
+  r09. In r14
   the tree stage hung this memory's clock on a net of the `core_clk` plan,
   at 2.505 ns against the registers' mean of 2.367 ns, and the ECO stage's
   correction left it alone. Why the repeaters sit far from the pins has not
