@@ -80,5 +80,12 @@ Other figures of the top's sign-off: DRC 0, LVS clean, IR drop 0.168% (VSS,
 (control), 98.4% of lines and 97.0% of branches. The partition's: setup
 +1.366 ns, hold +0.050 ns, IR drop 0.072% (VDD), 8.93 mW.
 
-Not done: the repair of the three memory outputs, and ``--release`` on the
-top, which cannot pass while ``electrical`` fails.
+``signoff run signoff/mpla_top.toml --release`` then ran on the same build,
+with the miss in ``signoff/pending``:
+
+::
+
+  PASS  record       22 of 22 items passed
+  SIGNOFF FAIL mpla_top (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults
+
+Not done: the repair of the three memory outputs.

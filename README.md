@@ -21,7 +21,7 @@ with an empty build folder and eight threads, rebuilt both levels to GDS
 coefficient memory (`u_solver/u_coef/u_macro/A_DOUT[22]`, `[15]` and
 `[12]`) drive up to 71.3 fF against the memory's 64 fF limit. Its 29 other
 checks passed, DRC, LVS, timing and IR drop among them. That miss stands in
-`signoff/pending`, and release 1.0 is not declared. Every project check
+`signoff/pending`, and release 1.0 (below) is declared with it. Every project check
 passed on r14: flat timing at both corners, with `core_clk` skew across
 both levels at 0.478 ns (limit 0.5 ns) and insertion within the top at
 2.581 ns (limit 2.7 ns), both of which r09 missed. The layout and channel
@@ -61,7 +61,7 @@ commit `9077968`, whose flow, RTL and bench are those of r14.
 | Partition setup, slow / hold, fast | >= 0 | +1.366 ns / +0.050 ns | sign-off |
 | Partition DRC, LVS, IR drop | 0, clean, 1.5% | 0, clean, 0.072% (VDD, 0.867 mV) | sign-off |
 | Partition clock skew and insertion, slow | 0.5 ns, 2.7 ns | ch_clk 0.350 / 2.172 ns, core_clk 0.309 / 1.790 ns | `make chan-clock-check` |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 29 passed, `electrical` failed (memory output capacitance, above) | sign-off |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 29 passed, `electrical` failed (memory output capacitance, above); `--release` the same, 30 passed | sign-off |
 | Top setup, slow / hold, fast | >= 0 | +0.068 ns / +0.066 ns | sign-off |
 | Top DRC, LVS, IR drop | 0, clean, 1.5% | 0, clean, 0.168% (VSS, 2.02 mV) | sign-off |
 | Top power, workload, typical | (figure) | 73.4 mW (76.2 mW in r09) | sign-off |
@@ -85,6 +85,18 @@ partition's `ch_clk` and `run` pins. In r14 it saw every one of 16 events
 per run on the placed edge, on the RTL and on both levels' final netlists
 (from ones and from three random starts). Fit figures rest on the SRAMs'
 kit views, and SRAM timing is the kit's Liberty at each corner.
+
+## Release 1.0
+
+Release 1.0 is the database of r14, built by `make signoff` from an empty
+build folder at commit `2e88739`, with its sign-off record committed in
+`50e9b4c`. The design is not signed off. `signoff run --release` on that
+build gave `SIGNOFF PASS` for `mpla_chan` (30 checks) and `SIGNOFF FAIL`
+for `mpla_top`: 30 checks passed, the record among them (22 figures equal
+to r14's), and `electrical` failed on the coefficient memory's output
+capacitance, the one row in `signoff/pending` (below, under "What is
+open"). The hand-off views of both levels are those that `make handoff`
+wrote in r14.
 
 ## Hand-off
 
@@ -180,7 +192,7 @@ chip integration needs, with figures from r14.
   correction left it alone. Why the repeaters sit far from the pins has not
   been traced, and a repair of these nets in the ECO stage has not been
   written or run. Until then the top is not
-  signed off and release 1.0 is not declared.
+  signed off, and release 1.0 stands with this miss.
 - The `core_clk` skew is met with 0.022 ns to spare (0.478 ns). The ECO
   stage counts the partitions 0.07 ns later than their views give, the
   difference that flat timing measured in r12, and in r13 the partitions'
