@@ -319,6 +319,78 @@ foreach inst [find_macros $partition] {
 puts "ECO: $sized_inputs drivers of partition inputs sized up"
 end_step "partition inputs"
 
+# Give each memory output whose extracted load comes within the guard of
+# its limit a buffer beside the pin. The partitions' outputs are left out:
+# their views set no limit, and their own output buffers drive the top's
+# long nets. The routing stage repairs capacitance on the global router's
+# estimate, and long nets from a memory's pin face read far below the
+# extraction there: r14's top ended
+# with the coefficient memory's A_DOUT[22] at 71.3 fF against its 64 fF
+# limit at the slow corner (0.05 pF estimated at placement), its single
+# repeater 267 um away by the north edge of the memory, where its loads
+# lie. A repeater that is the pin's only load moves beside the pin and
+# takes the long wire on its output; otherwise a new buffer there drives
+# every load. The guard leaves an eighth of the memories' limit for the
+# change of the wires that are routed again.
+set output_cap_guard 0.056
+set_max_capacitance $output_cap_guard [current_design]
+tee -quiet -variable near "report_check_types -max_capacitance -violators -digits 5"
+set_max_capacitance 10 [current_design]
+set guarded {}
+set added 0
+foreach {- pin_name cap} [regexp -all -inline -line {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)$} $near] {
+  set cut [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ni $macros} continue
+  set iterm [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+  set net [$iterm getNet]
+  # Step out of the macro's halo from the edge that the pin lies on
+  set box [$inst getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set step [expr {round(($sram_halo + 2.0) * $dbu)}]
+  set edges [list \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $step}] $y] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $step}] $y] \
+    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $step}]] \
+    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $step}]]]
+  set nearest 1e12
+  foreach {distance place} $edges {
+    if {$distance < $nearest} {
+      set nearest $distance
+      lassign $place new_x new_y
+    }
+  }
+  set loads {}
+  foreach load [$net getITerms] {
+    if {$load ne $iterm} {
+      lappend loads $load
+    }
+  }
+  set only [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+  if {$only ne "NULL" && [regexp {^sg13g2_buf_\d+$} [[$only getMaster] getName]] && ![$only isFixed]} {
+    lassign [$only getLocation] old_x old_y
+    $only setLocation $new_x $new_y
+    $only setPlacementStatus PLACED
+    puts [format "ECO: %s drives %.4f pF: its repeater %s (%s) moved from (%.1f, %.1f) to (%.1f, %.1f)" \
+      $pin_name $cap [$only getName] [[$only getMaster] getName] [expr {double($old_x) / $dbu}] \
+      [expr {double($old_y) / $dbu}] [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]]
+  } else {
+    set load_pins [lmap load $loads { get_pins [[$load getInst] getName]/[[$load getMTerm] getName] }]
+    set buffer_name "${::stem}_memory_out[incr added]"
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load_pins \
+      -location [list [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    puts [format "ECO: %s drives %.4f pF over %d loads: buffer %s added at (%.1f, %.1f)" \
+      $pin_name $cap [llength $loads] $buffer_name [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]]
+  }
+  lappend guarded $pin_name
+}
+puts "ECO: [llength $guarded] memory outputs within the capacitance guard given a buffer beside the pin"
+end_step "memory outputs"
+
 # Size and swap on the paths that still miss setup, then mend the hold
 # that this costs, keeping setup. Gate cloning is left out, since a clone's
 # inputs would load nets that are routed already, and so are buffer removal,
