@@ -63,11 +63,10 @@ proc own_buffer {net_name pins} {
 # Put a group that this stage hung on a buffer of its own back on the
 # builder's net
 proc drop_buffer {buffer pins} {
-  set block [ord::get_db_block]
   set input_net [[$buffer findITerm A] getNet]
   set output_net [[$buffer findITerm X] getNet]
-  foreach pin $pins {
-    set iterm [$block findITerm $pin]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
     $iterm disconnect
     $iterm connect $input_net
   }
@@ -80,6 +79,29 @@ proc set_correct_level {buffer level} {
   set block [ord::get_db_block]
   set input [$buffer findITerm A]
   set delay [buffer_delay $buffer]
+  # Take a delay cell that drives other loads too out for all of them, and
+  # correct the buffer from the delay's input. The tree stage can hang a
+  # memory's clock buffer on a plan buffer's delay net, and r15 left the
+  # scratch memory's clock unconnected when only the buffer was moved off.
+  # The other loads then come earlier by the delay, and the next round or
+  # flat timing judges them.
+  if {$delay ne "" && [llength [[$input getNet] getITerms]] > 2} {
+    set middle [$input getNet]
+    set feed [[$delay findITerm A] getNet]
+    set others {}
+    foreach iterm [$middle getITerms] {
+      if {[$iterm getInst] eq $delay} continue
+      if {[$iterm getInst] ne $buffer} {
+        lappend others [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    puts "$::plan_clock correct: [$delay getName] removed ahead of [$buffer getName] and of [join $others {, }]"
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $middle
+    set delay ""
+  }
   if {$level == 0} {
     if {$delay ne ""} {
       set middle [$input getNet]

@@ -405,6 +405,27 @@ end_step "hold repair"
 report_eco repaired
 end_step "report repaired"
 
+# Stop on any pin that the edits above left without a net
+set connected_before [dict create]
+dict for {name terms} $pins_before {
+  foreach term $terms {
+    dict set connected_before [lindex $term 0]/[lindex $term 1] 1
+  }
+}
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} continue
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $connected_before $pin]} {
+      lappend floating $pin
+    }
+  }
+}
+if {[llength $floating]} {
+  error "the edits left [llength $floating] pins without a net: [join [lrange $floating 0 9] {, }]"
+}
+
 # Lock every cell that the repair left as it was, in master and place, so
 # that the legalizer moves only new, resized and re-created cells. A delay
 # cell that the clock correction re-creates under its old name sits on its
