@@ -31,6 +31,10 @@ r13c     mpla_chan    sign-off       +1.37  0.00   +0.05  0        0     247,666
 r13      mpla_top     ECO (stopped)  +0.03  0.00   +0.06  0        0     -         r13_clean_signoff_attempts
 r14c     mpla_chan    sign-off       +1.37  0.00   +0.05  0        0     247,666   r14_clean_signoff (SIGNOFF PASS, release)
 r14      mpla_top     sign-off       +0.07  0.00   +0.07  0        0     820,738   r14_clean_signoff (SIGNOFF FAIL, electrical)
+r15c     mpla_chan    sign-off       +1.37  0.00   +0.05  0        0     247,666   r15_r16_clean_signoff (SIGNOFF PASS)
+r15      mpla_top     sign-off       +0.05  0.00   +0.05  0        0     817,010   r15_r16_clean_signoff (SIGNOFF FAIL, scratch clock)
+r16c     mpla_chan    sign-off       +1.37  0.00   +0.05  0        0     247,666   r15_r16_clean_signoff (SIGNOFF PASS)
+r16      mpla_top     sign-off       +0.08  0.00   +0.05  0        0     816,850   r15_r16_clean_signoff (SIGNOFF PASS)
 ======== ============ ============== ====== ====== ====== ======== ===== ========= =============================
 
 The r10, r11, r12 and r13 (top) figures are the flow's own after its ECO

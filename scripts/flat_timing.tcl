@@ -354,6 +354,18 @@ foreach instance $chan_instances {
   }
 }
 
+# Find register and memory clock pins that no clock reaches, since the
+# skew below counts only the pins that a clock reaches. In r15 the scratch
+# memory's clock buffer had lost its input, and the skew read one memory.
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![llength [get_property $pin clocks]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+verdict [expr {![llength $unclocked]}] \
+  "clock pins: [llength $unclocked] register and memory clock pins reached by no clock[expr {[llength $unclocked] ? ": [join [lrange $unclocked 0 4] {, }]" : ""}]"
+
 # Measure the clock's arrival at every register and memory clock pin. A
 # falling-edge register counts from its own edge, half a period later.
 set target_insertion_top 2.7

@@ -12,22 +12,18 @@ channel is one hardened partition, `mpla_chan`, placed four times in the top,
 
 ![The top, routed: four partitions along the west edge, solver and SRAMs in the east](runs/images/r14_mpla_top_final.png)
 
-**Status: not signed off. The partition is signed off; the top misses
-one sign-off check.** `make signoff` on a clean clone of commit `2e88739`,
-with an empty build folder and eight threads, rebuilt both levels to GDS
-(runs/r14). The partition ended `SIGNOFF PASS` with 29 checks, and
-`signoff run --release` then passed on it too (30 checks). The top ended
-`SIGNOFF FAIL` on one check, `electrical`: three outputs of the
-coefficient memory (`u_solver/u_coef/u_macro/A_DOUT[22]`, `[15]` and
-`[12]`) drive up to 71.3 fF against the memory's 64 fF limit. Its 29 other
-checks passed, DRC, LVS, timing and IR drop among them. That miss stands in
-`signoff/pending`, and release 1.0 (below) is declared with it. Every project check
-passed on r14: flat timing at both corners, with `core_clk` skew across
-both levels at 0.478 ns (limit 0.5 ns) and insertion within the top at
-2.581 ns (limit 2.7 ns), both of which r09 missed. The layout and channel
-check, scan shift, the stop and restart check at the partition pins on RTL
-and netlists, the four-state check and the hand-off passed as well. The
-figures below come from r14 unless a row names another run.
+**Status: both levels end `SIGNOFF PASS` on one clean rebuild (runs/r16).**
+`make signoff NUM_CORES=8 SIGNOFF_CHAN_JOBS=4` on a clean clone of commit
+`ce7644a`, from an empty build folder, rebuilt both levels to GDS. The
+partition ended `SIGNOFF PASS` (29 checks) and the top `SIGNOFF PASS` (30
+checks: setup +0.078 ns, hold +0.052 ns, 816,850 um2, 72.4 mW). Every
+project step passed too: the hand-off, flat timing at both corners
+(`core_clk` skew 0.471 ns, insertion within the top 2.580 ns), layout and
+channels, scan shift, stop and restart at the partition pins, and the
+four-state check. `signoff/pending` is empty. `signoff run --release` has
+not yet been run on r16's build, so release 1.0 below still names r14. The
+table below still gives r14's figures where r16 is not named; runs/r15_r16
+gives r16's.
 
 **RTL changes since the freeze at `8161a64`.** One, in commit `32a0e7a`:
 `u_readout` drives each partition's `rd_rec_ready` from a registered copy
@@ -180,26 +176,17 @@ chip integration needs, with figures from r14.
 
 ## What is open
 
-- Top sign-off `electrical`: the coefficient memory's outputs
-  `A_DOUT[22]`, `[15]` and `[12]` drive up to 71.3, 69.9 and 65.7 fF at the
-  slow corner against the memory's limit of 64 fF (r14, row in
-  `signoff/pending`). `[22]` and `[15]` each drive a single `sg13g2_buf_8`
-  repeater, so most of the load is wire. The three repeaters stand 173 to
-  267 um from the pins (cell origin to pin, Manhattan). The check passed in
-  r09. In r14
-  the tree stage hung this memory's clock on a net of the `core_clk` plan,
-  at 2.505 ns against the registers' mean of 2.367 ns, and the ECO stage's
-  correction left it alone. Why the repeaters sit far from the pins has not
-  been traced, and a repair of these nets in the ECO stage has not been
-  written or run. Until then the top is not
-  signed off, and release 1.0 stands with this miss.
+- `signoff run --release` on r16's build, the hand-off figures of r16 in
+  doc/integration.rst and this table's renewal from r16.
 - The `core_clk` skew is met with 0.022 ns to spare (0.478 ns). The ECO
   stage counts the partitions 0.07 ns later than their views give, the
   difference that flat timing measured in r12, and in r13 the partitions'
   latest register still came 0.019 ns later than that estimate.
-- One control mutant of the top survives in r14 (19 of 20, limit 14):
-  `rtl/top/stream_out.v` line 43, the match for `fit_valid` inverted in
-  the packet choice. It has not been answered with a better test.
+- One control mutant of the top survives (19 of 20, limit 14):
+  `rtl/top/stream_out.v` line 43, whose case match for the readout arm is
+  inverted. It only changes which packet leaves first when packets of two
+  types are ready together, and the interface specification leaves that
+  order free, so no check at the ports can see it.
 - Of the 17 rows of the interface's table of requests that meet, the bench
   checks the outcome of 7, partly checks 4, exercises 3 without checking
   the outcome, and never makes 3 meet: a second `CH_CMD` overtaking a STOP
