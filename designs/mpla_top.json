@@ -98,7 +98,7 @@
    "+test=review_cases",
    "+test=fits",
    "+test=lanes",
-   "+test=review_cases +seed=3",
+   "+test=review_cases,races +seed=3",
    "+test=resets_core +seed=4"
   ],
   "timescale": "1ns/1ps"

@@ -5,7 +5,7 @@ module mpla_tb;
 
 `include "mpla_tb_model.svh"
 
-  localparam int HISTORY = 131072;
+  localparam int HISTORY = 262144;
   localparam real DRIVE_DELAY = 2.5;
   localparam real CORE_PERIOD = 8.695;
   localparam real PCLK_PERIOD = 20.0;
@@ -50,7 +50,8 @@ module mpla_tb;
   // Run control
   string test_name = "workload";
   int errors = 0;
-  real watchdog_ns = 1.0e6;
+  real watchdog_ns = 1.0e6;   // from the start of the present test
+  real watchdog_base = 0.0;    // when the present test started
   bit checks_on = 1'b0;
   int unsigned random_state = 32'h2545_F491;
 
@@ -410,6 +411,7 @@ module mpla_tb;
 
 `include "mpla_tb_tasks.svh"
 `include "mpla_tb_tests.svh"
+`include "mpla_tb_races.svh"
 
   endclass
 
@@ -419,8 +421,8 @@ module mpla_tb;
   initial begin
     forever begin
       #1000.0;
-      if ($realtime > watchdog_ns) begin
-        fail($sformatf("watchdog expired at %0.0f ns", watchdog_ns));
+      if ($realtime - watchdog_base > watchdog_ns) begin
+        fail($sformatf("watchdog expired at %0.0f ns", watchdog_base + watchdog_ns));
         $display("BENCH FAIL: %s stopped by the watchdog", test_name);
         $finish;
       end
@@ -437,10 +439,25 @@ module mpla_tb;
     end
   endfunction
 
-  // Select and run the test
+  // Split a comma-separated list of test names
+  function automatic void split_tests(string list, ref string names [$]);
+    int first = 0;
+    names.delete();
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i > first)
+          names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    if (names.size() == 0)
+      fail("no test named");
+  endfunction
+
+  // Select and run the tests
   initial begin
     int seed;
     int limit;
+    string tests [$];
     if ($value$plusargs("test=%s", test_name))
       ;
     if ($value$plusargs("seed=%d", seed))
@@ -457,19 +474,27 @@ module mpla_tb;
     bench.load_vectors();
     bench.check_model_vectors();
 
-    case (test_name)
-      "workload": bench.test_workload();
-      "stop_restart": bench.test_stop_restart();
-      "resets_presetn": bench.test_resets_presetn();
-      "resets_core": bench.test_resets_core();
-      "resets_both": bench.test_resets_both();
-      "readout": bench.test_readout();
-      "apb_errors": bench.test_apb_errors();
-      "review_cases": bench.test_review_cases();
-      "fits": bench.test_fits();
-      "lanes": bench.test_lanes();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may name several tests, separated by commas; each powers the design up afresh
+    split_tests(test_name, tests);
+    for (int t = 0; t < tests.size(); t++) begin
+      watchdog_base = $realtime;
+      if (tests.size() > 1)
+        note($sformatf("test %0d of %0d: %s", t + 1, tests.size(), tests[t]));
+      case (tests[t])
+        "workload": bench.test_workload();
+        "stop_restart": bench.test_stop_restart();
+        "resets_presetn": bench.test_resets_presetn();
+        "resets_core": bench.test_resets_core();
+        "resets_both": bench.test_resets_both();
+        "readout": bench.test_readout();
+        "apb_errors": bench.test_apb_errors();
+        "review_cases": bench.test_review_cases();
+        "fits": bench.test_fits();
+        "lanes": bench.test_lanes();
+        "races": bench.test_races();
+        default: fail($sformatf("unknown test %s", tests[t]));
+      endcase
+    end
 
     bench.finish_bench();
   end
