@@ -8,10 +8,11 @@ connect its pins and run your TopMetal2 grid across its supply straps. The
 partition's views are handed over as well, for timing, LVS and DRC through
 the hierarchy, but nothing of the chip connects to a partition directly.
 
-Every figure below comes from run r14, commit ``2e88739``, in which
+Every figure below comes from run r16, commit ``ce7644a``, in which
 ``make signoff`` rebuilt both levels from an empty build folder on a clean
 clone of that commit, wrote their final databases and hand-off views and
-ran the project's checks on them.
+ran the project's checks on them. Release 1.0 (see the README) was signed
+off on that build.
 
 Hand-off views
 --------------
@@ -54,7 +55,7 @@ clock with its early and late arrival, and the flow's worst slack at that
 corner. ``make handoff`` reads every file back in a fresh session with the
 handed-off netlist, Liberty and parasitics alone, and fails if the worst
 setup or hold slack, over all paths or over the port paths, differs from the
-flow's by more than 2 ps. In r14 all twelve files read back without a
+flow's by more than 2 ps. In r16 all twelve files read back without a
 message and gave the flow's figures:
 
 ========== ===== ======= ============ ========== ============== =============
@@ -66,12 +67,12 @@ mpla_chan  func  typ     +2.3437      +0.0909    +2.3437        +0.3142
 mpla_chan  shift slow    +2.9028      +0.1214    +2.9028        +0.6311
 mpla_chan  shift fast    +6.4896      +0.0503    +6.4896        +0.1225
 mpla_chan  shift typ     +5.2338      +0.0909    +5.2338        +0.3142
-mpla_top   func  slow    +0.0682      +0.2279    +1.3026        +0.2930
-mpla_top   func  fast    +0.9828      +0.0659    +0.9828        +0.0831
-mpla_top   func  typ     +1.2977      +0.1366    +1.2977        +0.1594
-mpla_top   shift slow    +1.1098      +0.2352    +9.9663        +0.2930
-mpla_top   shift fast    +2.6515      +0.0668    +10.5059       +0.0831
-mpla_top   shift typ     +2.1199      +0.1486    +10.3467       +0.1594
+mpla_top   func  slow    +0.0781      +0.2113    +1.8122        +0.2612
+mpla_top   func  fast    +0.9830      +0.0515    +0.9830        +0.0515
+mpla_top   func  typ     +1.2996      +0.1234    +1.2996        +0.1264
+mpla_top   shift slow    +0.9158      +0.2115    +9.9651        +0.2612
+mpla_top   shift fast    +2.7109      +0.0515    +10.5043       +0.0515
+mpla_top   shift typ     +2.2234      +0.1234    +10.3444       +0.1264
 ========== ===== ======= ============ ========== ============== =============
 
 The port columns give the worst of the paths from the inputs and to the
@@ -101,7 +102,7 @@ Edge                            Ports                                           
 =============================== ================================================= ============== ===================
 West, beside ``u_chanN``        ``chN_clk``, ``chN_data[47:0]``, ``chN_mark``     Metal3, Metal5 4.62 to 1,985.34
 East, below the SRAMs           ``apb_*``, ``pclk``, ``presetn``                  Metal3, Metal5 299.46 to 658.98
-East, above the SRAMs           ``res_*``, ``core_clk``, ``core_rst_n``,          Metal3         1,519.98 to 1,561.98
+East, above the SRAMs           ``res_*``, ``core_clk``, ``core_rst_n``,          Metal3         1,519.98 to 1,658.58
                                 ``scan_en``, ``test_mode``, ``scan_in[5:0]``,
                                 ``scan_out[5:0]``
 =============================== ================================================= ============== ===================
@@ -133,13 +134,13 @@ The specification allows a static IR drop of 3% on each rail and shares it,
 drop in your grid down to the top's straps is outside that budget.
 
 The sign-off of each level reports these worst static drops, which add to
-0.210% on VDD and 0.230% on VSS:
+0.182% on VDD and 0.230% on VSS:
 
 ========== ==================== ====================
 Level      VDD                  VSS
 ========== ==================== ====================
 mpla_chan  0.072% (0.867 mV)    0.062% (0.744 mV)
-mpla_top   0.138% (1.65 mV)     0.168% (2.02 mV)
+mpla_top   0.110% (1.32 mV)     0.168% (2.01 mV)
 ========== ==================== ====================
 
 Clocks
@@ -184,16 +185,16 @@ Clock                Top's registers   Partitions'       Spread, both
                      (limit 2.7 ns)    registers         levels
                                        (limit 4.6 ns)    (limit 0.5 ns)
 ==================== ================= ================= =================
-``ch0_clk`` to       2.444 to 2.484    2.589 to 2.643    0.332
+``ch0_clk`` to       2.456 to 2.478    2.589 to 2.647    0.332
 ``ch3_clk``
-``core_clk``         2.581             2.686             0.478
-``pclk``             1.520             none              0.215
+``core_clk``         2.580             2.699             0.471
+``pclk``             1.550             none              0.219
 ==================== ================= ================= =================
 
 The top's own Liberty views also carry clock tree arcs, but these do not
 agree with flat timing. In r09 the maximum arc of ``core_clk`` at the slow corner
 was 1.352 ns against 2.710 ns in flat timing, and at the typical corner its minimum
-arc (1.305 ns) was larger than its maximum (0.837 ns). The views of r14 were
+arc (1.305 ns) was larger than its maximum (0.837 ns). The views of r16 were
 not compared again. Do not take the top's
 arcs as its insertion. Use the figures above, and at the other corners the
 reference arrivals in the header of each hand-off SDC.
@@ -276,8 +277,8 @@ of 3.9 ns means that you deliver ``res_tready`` at most 3.9 ns after the
 it until that edge. An output maximum of 3.9 ns leaves you the last 3.9 ns
 before the next such edge, your setup included, and a minimum of 0.0 means
 that your capture needs no hold past the edge. The header of each hand-off
-SDC gives that arrival for its corner (at ``slow``, 2.111 ns early and
-2.333 ns late for ``core_clk``, 1.298 ns and 1.435 ns for ``pclk``). Either
+SDC gives that arrival for its corner (at ``slow``, 2.159 ns early and
+2.386 ns late for ``core_clk``, 1.312 ns and 1.450 ns for ``pclk``). Either
 clock your interface registers at that arrival, or take it into your own
 budget.
 
@@ -342,19 +343,21 @@ every bit after that number of cycles.
 What is not signed off
 ----------------------
 
-In r14 the partition ends ``SIGNOFF PASS`` with 29 checks, and
-``signoff run --release`` passes on it with 30. The top ends ``SIGNOFF FAIL``
-on one check, ``electrical``: the coefficient memory's outputs
-``A_DOUT[22]``, ``A_DOUT[15]`` and ``A_DOUT[12]`` drive up to 71.3, 69.9 and
-65.7 fF at the slow corner against the memory's limit of 64 fF. Its 29 other
-checks pass, and so does every project check of the run: flat setup, hold,
-recovery and removal at both corners, the skew and insertion of every clock
-(``core_clk`` skew 0.478 ns and insertion 2.581 ns at the slow corner), the
-layout check, scan shift, the partition's clock tree check, the stop and
-restart check at the partition pins, the four-state check and the read-back
-of the hand-off constraints. Until that check passes the top is not signed
-off, and the views above are those of the r14 database.
+In r16 both levels end ``SIGNOFF PASS``, the partition with 29 checks and
+the top with 30, and ``signoff run --release`` passes on both (see the
+README for its commit and figures). Every project check of the run passes:
+flat setup, hold, recovery and removal at both corners, the skew and
+insertion of every clock (``core_clk`` skew 0.471 ns and insertion
+2.580 ns at the slow corner), the layout check, scan shift, the partition's
+clock tree check, the stop and restart check at the partition pins, the
+four-state check and the read-back of the hand-off constraints.
 
-The comparison of the two Verilog front ends is not part of ``make signoff``.
-It proves that they read the partition alike and leaves the whole top
-undecided.
+Not signed off, and open:
+
+- The ``core_clk`` skew across both levels has 0.029 ns to spare at the
+  slow corner. The top's tree counts the partitions 0.07 ns later than their
+  views give, a figure taken from flat timing of an earlier build.
+- The comparison of the two Verilog front ends is not part of
+  ``make signoff``. It proves that they read the partition alike and leaves
+  the whole top undecided.
+- The top's own Liberty views do not give its insertion (see Clocks).

@@ -67,6 +67,23 @@ Top standard-cell area                          820,738    816,850
 Top power, workload, typical                    73.4 mW    72.4 mW
 =============================================== ========== ==========
 
-Not done in this session: ``signoff run --release`` on r16's build, the
-layout picture of r16, and the hand-off figures in doc/integration.rst
-(still r14's).
+Release run on r16
+------------------
+
+``signoff run signoff/mpla_chan.toml --release`` and ``signoff run
+signoff/mpla_top.toml --release`` ran on r16's build folder, with the clone
+pulled to commit ``3a35de6``: its flow and RTL are those of ``ce7644a``, so
+no stage was redone, and its bench joins the races checks to the seeded
+``review_cases`` run. The partition took 5 minutes and the top 22::
+
+  SIGNOFF PASS mpla_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS mpla_top: 31 passed; not applicable: frozen, rebuilt, faults
+  PASS  record       22 of 22 items passed
+  PASS  mutants      2 of 2 items passed       (top: 27 of 30, 19 of 20)
+  PASS  coverage     3 of 3 items passed       (top: 98.6% lines, 97.1% branches)
+  PASS  gatesim      24 of 24 items passed
+
+The top's coverage rose from 98.4% to 98.6% of lines with the races run.
+The surviving mutants are those of r16's record run.
+
+.. image:: images/r16_mpla_top_final.png

@@ -35,6 +35,8 @@ r15c     mpla_chan    sign-off       +1.37  0.00   +0.05  0        0     247,666
 r15      mpla_top     sign-off       +0.05  0.00   +0.05  0        0     817,010   r15_r16_clean_signoff (SIGNOFF FAIL, scratch clock)
 r16c     mpla_chan    sign-off       +1.37  0.00   +0.05  0        0     247,666   r15_r16_clean_signoff (SIGNOFF PASS)
 r16      mpla_top     sign-off       +0.08  0.00   +0.05  0        0     816,850   r15_r16_clean_signoff (SIGNOFF PASS)
+r16rc    mpla_chan    release        +1.37  0.00   +0.05  0        0     247,666   r15_r16_clean_signoff (SIGNOFF PASS, 30)
+r16r     mpla_top     release        +0.08  0.00   +0.05  0        0     816,852   r15_r16_clean_signoff (SIGNOFF PASS, 31)
 ======== ============ ============== ====== ====== ====== ======== ===== ========= =============================
 
 The r10, r11, r12 and r13 (top) figures are the flow's own after its ECO

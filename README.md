@@ -10,20 +10,21 @@ the result stream and the four channel clock and reset controllers. The
 channel is one hardened partition, `mpla_chan`, placed four times in the top,
 `mpla_top`.
 
-![The top, routed: four partitions along the west edge, solver and SRAMs in the east](runs/images/r14_mpla_top_final.png)
+![The top, routed: four partitions along the west edge, solver and SRAMs in the east](runs/images/r16_mpla_top_final.png)
 
-**Status: both levels end `SIGNOFF PASS` on one clean rebuild (runs/r16).**
+**Status: release 1.0, both levels `SIGNOFF PASS` (runs/r16).**
 `make signoff NUM_CORES=8 SIGNOFF_CHAN_JOBS=4` on a clean clone of commit
-`ce7644a`, from an empty build folder, rebuilt both levels to GDS. The
-partition ended `SIGNOFF PASS` (29 checks) and the top `SIGNOFF PASS` (30
-checks: setup +0.078 ns, hold +0.052 ns, 816,850 um2, 72.4 mW). Every
-project step passed too: the hand-off, flat timing at both corners
-(`core_clk` skew 0.471 ns, insertion within the top 2.580 ns), layout and
-channels, scan shift, stop and restart at the partition pins, and the
-four-state check. `signoff/pending` is empty. `signoff run --release` has
-not yet been run on r16's build, so release 1.0 below still names r14. The
-table below still gives r14's figures where r16 is not named; runs/r15_r16
-gives r16's.
+`ce7644a`, from an empty build folder, rebuilt both levels to GDS (r16).
+Both ended `SIGNOFF PASS`, the partition with 29 checks and the top with 30
+(setup +0.078 ns, hold +0.052 ns, 816,852 um2, 72.4 mW), and every project
+step passed: the hand-off, flat timing at both corners (`core_clk` skew
+0.471 ns, insertion within the top 2.580 ns), layout and channels, scan
+shift, stop and restart at the partition pins, and the four-state check.
+`signoff run --release` on that build, at commit `3a35de6` (whose flow and
+RTL are those of `ce7644a`, and whose bench adds the checks of the
+interface's races), gave `SIGNOFF PASS` for `mpla_chan` (30 checks) and
+for `mpla_top` (31 checks). `signoff/pending` is empty. The figures below
+are r16's and its release run's unless another run is named.
 
 **RTL changes since the freeze at `8161a64`.** One, in commit `32a0e7a`:
 `u_readout` drives each partition's `rd_rec_ready` from a registered copy
@@ -34,10 +35,10 @@ T1), and the bench figures are the same.
 
 ## Targets and measured results
 
-"Bench" rows come from `signoff run signoff/mpla_top.toml` in r14, whose
-bench, coverage, mutant and gate-level runs were part of the sign-off.
-CI (`make ci`, 11 steps) passed through `.ci/run` on a clean clone of
-commit `9077968`, whose flow, RTL and bench are those of r14.
+"Bench" rows come from `signoff run --release` on r16's build at commit
+`3a35de6`, whose bench, coverage, mutant and gate-level runs were part of
+that sign-off. CI (`make ci`, 11 steps) passed through `.ci/run` on a clean
+clone of commit `cffa42b`, whose flow and RTL are those of r16.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,24 +52,24 @@ commit `9077968`, whose flow, RTL and bench are those of r14.
 | Die area, partition | 1,557,000 um2 | 1,463,021 um2 (2,784.48 x 525.42 um) | sign-off |
 | Die area, top | 7,677,000 um2 | 7,552,400 um2 (3,462.72 x 2,181.06 um) | sign-off |
 | Utilization at floorplan, partition and top | 56% | 56.00%, 50.62% (53.50% placed) | flow logs |
-| Final density (scan, trees, repair, diodes; not a miss) | (report) | 65.12%, 61.50% | `make check-layout` |
-| Partition standard-cell area | (figure) | 247,666 um2 (265,254 um2 in r09) | sign-off, `make area-breakdown` |
+| Final density (scan, trees, repair, diodes; not a miss) | (report) | 65.12%, 61.21% | `make check-layout` |
+| Partition standard-cell area | (figure) | 247,666 um2 (265,254 um2 in r09) | sign-off, `make check-layout` |
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; `--release` `SIGNOFF PASS`, 30 checks | sign-off |
 | Partition setup, slow / hold, fast | >= 0 | +1.366 ns / +0.050 ns | sign-off |
 | Partition DRC, LVS, IR drop | 0, clean, 1.5% | 0, clean, 0.072% (VDD, 0.867 mV) | sign-off |
 | Partition clock skew and insertion, slow | 0.5 ns, 2.7 ns | ch_clk 0.350 / 2.172 ns, core_clk 0.309 / 1.790 ns | `make chan-clock-check` |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 29 passed, `electrical` failed (memory output capacitance, above); `--release` the same, 30 passed | sign-off |
-| Top setup, slow / hold, fast | >= 0 | +0.068 ns / +0.066 ns | sign-off |
-| Top DRC, LVS, IR drop | 0, clean, 1.5% | 0, clean, 0.168% (VSS, 2.02 mV) | sign-off |
-| Top power, workload, typical | (figure) | 73.4 mW (76.2 mW in r09) | sign-off |
-| Mutants, partition / top | 26 of 30 all, 14 of 20 control | 27 of 30, 15 of 20 / 27 of 30, 19 of 20 | sign-off |
-| Line and branch coverage | 90% | partition 99.7% lines, 98.2% branches; top 98.4%, 97.0% | sign-off |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks; `--release` `SIGNOFF PASS`, 31 checks | sign-off |
+| Top setup, slow / hold, fast | >= 0 | +0.078 ns / +0.052 ns | sign-off |
+| Top DRC, LVS, IR drop | 0, clean, 1.5% | 0, clean, 0.168% (VSS, 2.01 mV) | sign-off |
+| Top power, workload, typical | (figure) | 72.4 mW (76.2 mW in r09) | sign-off |
+| Mutants, partition / top | 26 of 30 all, 14 of 20 control | 27 of 30, 15 of 20 / 27 of 30, 19 of 20 | sign-off `--release` |
+| Line and branch coverage | 90% | partition 99.7% lines, 98.2% branches; top 98.6%, 97.1% | sign-off `--release` |
 | Four-state reset check (Icarus) | no unknown control | pass | `make xcheck` |
-| Flat setup across both levels, slow | >= 0 | `core_clk` +0.068 ns, every clock met | `make check-flat-timing` |
+| Flat setup across both levels, slow | >= 0 | `core_clk` +0.078 ns, every clock met | `make check-flat-timing` |
 | Flat hold, recovery, removal, both corners | >= 0 | pass, hold +0.050 ns or more | `make check-flat-timing` |
-| Clock skew across both levels, slow (register and memory clock pins) | 0.5 ns | ch*_clk 0.332 ns, pclk 0.215 ns, core_clk 0.478 ns (0.607 ns in r09) | `make check-flat-timing` |
-| Clock insertion, top pin to channel flops, slow | 4.6 ns | 2.59 to 2.69 ns | `make check-flat-timing` |
-| Clock insertion within the top, slow | 2.7 ns | ch*_clk 2.44 to 2.48 ns, pclk 1.52 ns, core_clk 2.581 ns (2.710 ns in r09) | `make check-flat-timing` |
+| Clock skew across both levels, slow (register and memory clock pins) | 0.5 ns | ch*_clk 0.332 ns, pclk 0.219 ns, core_clk 0.471 ns (0.607 ns in r09) | `make check-flat-timing` |
+| Clock insertion, top pin to channel flops, slow | 4.6 ns | 2.59 to 2.70 ns | `make check-flat-timing` |
+| Clock insertion within the top, slow | 2.7 ns | ch*_clk 2.46 to 2.48 ns, pclk 1.55 ns, core_clk 2.580 ns (2.710 ns in r09) | `make check-flat-timing` |
 | Scan shift, every chain of both levels | every bit, length = registers | 2 partition chains, 6 top chains, each as long in cycles as in registers | `make check-scan` |
 | Plain channels, top | at most 25 um, wires and repeaters only | 22.68 um, 0 logic cells | `make check-layout` |
 | Hand-off constraints, both levels | stand alone, same slack | 12 files, each read back within 2 ps of the flow's slack | `make handoff` |
@@ -77,33 +78,30 @@ The bench used by sign-off places the stop and restart pin events from the
 channel controller's specified timing, since the sign-off command does not
 let its bench probe inside the design (its `design` check). `make
 check-stop-pins` runs a patched copy of that bench which probes each
-partition's `ch_clk` and `run` pins. In r14 it saw every one of 16 events
+partition's `ch_clk` and `run` pins. In r16 it saw every one of 16 events
 per run on the placed edge, on the RTL and on both levels' final netlists
 (from ones and from three random starts). Fit figures rest on the SRAMs'
 kit views, and SRAM timing is the kit's Liberty at each corner.
 
 ## Release 1.0
 
-Release 1.0 is the database of r14, built by `make signoff` from an empty
-build folder at commit `2e88739`, with its sign-off record committed in
-`50e9b4c`. The design is not signed off. `signoff run --release` on that
-build gave `SIGNOFF PASS` for `mpla_chan` (30 checks) and `SIGNOFF FAIL`
-for `mpla_top`: 30 checks passed, the record among them (22 figures equal
-to r14's), and `electrical` failed on the coefficient memory's output
-capacitance, the one row in `signoff/pending` (below, under "What is
-open"). The hand-off views of both levels are those that `make handoff`
-wrote in r14.
+Release 1.0 is the database of r16, built by `make signoff` from an empty
+build folder at commit `ce7644a`, and signed off with `signoff run
+--release` at commit `3a35de6`, which changes only the bench: `SIGNOFF
+PASS` for `mpla_chan` (30 checks) and for `mpla_top` (31 checks, the record
+among them with 22 figures equal to those in `runs/signoff.csv`). No item
+is pending.
 
 ## Hand-off
 
-`make handoff`, run by `make signoff` in r14 on commit `2e88739`, wrote
+`make handoff`, run by `make signoff` in r16 on commit `ce7644a`, wrote
 under `build/handoff/mpla_chan` and `build/handoff/mpla_top`: the GDS (the
 top's with the partition's, the cells' and the SRAMs' layouts merged in),
 the LEF abstract, Liberty and SPEF for the slow, fast and typical corners,
 the final netlist, and stand-alone SDC for the modes `func` and `shift` at
 each corner. Each SDC was read back with the netlist, Liberty and SPEF
 alone and gave the flow's slack within 2 ps. doc/integration.rst gives what
-chip integration needs, with figures from r14.
+chip integration needs, with figures from r16.
 
 ## What is closed
 
@@ -115,7 +113,8 @@ chip integration needs, with figures from r14.
   window again from the extracted wires and brings every top register
   group, memory clock pin and partition into it by the plan's delay levels,
   a partition by a delay cell ahead of its pin's own buffer (runs/r12,
-  r13). r14 met both at 0.478 ns and 2.581 ns, with flat setup +0.068 ns.
+  r13). r14 met both at 0.478 ns and 2.581 ns, with flat setup +0.068 ns,
+  and r16 at 0.471 ns and 2.580 ns, with flat setup +0.078 ns.
   The skew now counts the memories' clock pins as sinks of the domain. The
   stage also takes out strings of single-load repair buffers on failing
   setup paths (49 buffers on one divider net in r11).
@@ -168,18 +167,33 @@ chip integration needs, with figures from r14.
   synthesized and on the final netlist of each level (from three random
   starts and from all ones), and `equiv` proves the final netlist equal to
   the synthesized one (every output, register next state, clock, reset and
-  macro input). Both passed at both levels in r09 and r14. `gatesim` covers a reader
+  macro input). Both passed at both levels in r09, r14 and r16. `gatesim` covers a reader
   fault only as far as the bench exercises it; no sign-off item proves the
   synthesized netlist equal to the RTL. The project's own reader comparison
   (`scripts/check_frontends.sh`) is not a sign-off item; for the top its
   proof is still undecided, which stays a failure (below).
 
+- Requests that meet: the run `test=review_cases,races,seed=3` now makes
+  the three rows of the interface's table that no run made meet happen and
+  checks their outcome. A RUN or HOLD written after a STOP must leave the
+  saturated bins either as they were (the STOP overtaken) or cleared with
+  the saturation flag down (the stop run to its end), at least one STOP of
+  five must be overtaken, and one written after the stop's clear has begun
+  must find them cleared; in the release run the two written in the same
+  `pclk` cycle overtook it and those 1 and 2 cycles later did not. A
+  `CORE_STAT` read swept across the abort of a stalled readout must never
+  lose the abort, and the reads that return the flag from before and after
+  must lie within one `core_clk` cycle of each other (6.6 ns apart in the
+  release run). `CORE_STAT[3]` and the `PRED_STAT` word count, read across
+  a change of their value, must return the old or the new value in the same
+  way (4.5 and 4.4 ns). Each check was seen to fail on a bad input while
+  the run was written. The run passes on the RTL and on both netlists of
+  each level (sign-off `gatesim` of the release).
+
 ## What is open
 
-- `signoff run --release` on r16's build, the hand-off figures of r16 in
-  doc/integration.rst and this table's renewal from r16.
-- The `core_clk` skew is met with 0.022 ns to spare (0.478 ns). The ECO
-  stage counts the partitions 0.07 ns later than their views give, the
+- The `core_clk` skew is met with 0.029 ns to spare (0.471 ns in r16). The
+  ECO stage counts the partitions 0.07 ns later than their views give, the
   difference that flat timing measured in r12, and in r13 the partitions'
   latest register still came 0.019 ns later than that estimate.
 - One control mutant of the top survives (19 of 20, limit 14):
@@ -188,11 +202,17 @@ chip integration needs, with figures from r14.
   types are ready together, and the interface specification leaves that
   order free, so no check at the ports can see it.
 - Of the 17 rows of the interface's table of requests that meet, the bench
-  checks the outcome of 7, partly checks 4, exercises 3 without checking
-  the outcome, and never makes 3 meet: a second `CH_CMD` overtaking a STOP
-  while the channel drains, a `CORE_STAT[4]` read in the cycle of a new
-  abort, and a status read in the cycle that the status changes. Reading
-  the RTL found no outcome that differs from the document.
+  checks the outcome of 10, partly checks 4 and exercises 3 without
+  checking the outcome. The race checks have known limits: the overtaking
+  of a STOP relies on the channel taking about four cycles to drain; the
+  abort is raised only by a STOP behind a stalled readout; an abort
+  reported and cleared in one cycle cannot be told apart at the ports; and
+  the sweep windows come from the RTL's timing, so a change of that timing
+  makes the run fail with "never met" rather than pass unchecked.
+  Channels 1 and 2 are used, since channel 0's clock is locked to `pclk`.
+- The placement of the top differed between r14, r15 and r16, although the
+  RTL, the flow and the thread count were the same and the floorplans are
+  equal. Each of these builds was judged on its own; the cause is open.
 - `scripts/check_frontends.sh` proves that Yosys's own reader and
   `read_slang` elaborate the partition alike. For the whole top the proof is
   undecided, because the two readers name the solver's array registers
