@@ -49,7 +49,13 @@ proc channel_cells {partition_inst n} {
       }
     }
   }
-  return [list $prefix [lsort -unique $members]]
+  # Order by name: a cell's handle holds its address, which differs from run
+  # to run, so sorting handles made the strip's order and placement vary
+  set by_name {}
+  foreach cell $members {
+    dict set by_name [$cell getName] $cell
+  }
+  return [list $prefix [lmap name [lsort [dict keys $by_name]] { dict get $by_name $name }]]
 }
 
 # Let the repair buffers that landed in a fence join its group, since the
