@@ -13,10 +13,14 @@ PROOF_TIMEOUT=${PROOF_TIMEOUT:-1200}
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 
 modules=("$@")
-# The whole top is left out by default: the two readers name the solver's
-# array registers differently, so its proof stays undecided
+# The solver's engine, the solver and the whole top are left out by default.
+# The two readers name the engine's array registers differently, so the
+# induction finds no state to match and about a thousand of their equivalences
+# stay unproven.
 if [ ${#modules[@]} -eq 0 ]; then
-  modules=(mpla_chan_timebase mpla_chan_control mpla_chan_reader mpla_chan)
+  modules=(mpla_chan_timebase mpla_chan_control mpla_chan_reader mpla_chan
+           apb_core_bridge apb_regs chan_ctrl crossing_link pattern_fifo predictor readout
+           stream_out skid_buffer rls_average rls_divider rls_intake rls_multiplier rls_scanner)
 fi
 
 # Black-box views

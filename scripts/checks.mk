@@ -75,3 +75,24 @@ check-stop-pins-fault:
 	grep -q 'shows no fall of run at u_chan0 after HOLD$$' $(STOP_PINS_OUT)/fault_probe.log
 	grep -q '^FAIL stop_pins: rtl +test=stop_restart zeros: 0 stop events, expected 8$$' $(STOP_PINS_OUT)/fault_probe.log
 	grep -q '^STOP PINS FAIL$$' $(STOP_PINS_OUT)/fault_probe.log
+
+.PHONY: check-frontends check-frontends-fault
+FRONTENDS_OUT := build/checks/frontends
+
+# Prove that Yosys's own reader and read_slang elaborate each module alike
+check-frontends:
+	WORK_DIR=$(FRONTENDS_OUT) bash scripts/check_frontends.sh
+
+# Expect a copy of the RTL with one inverted condition in apb_regs to fail
+# the proof against the RTL
+check-frontends-fault:
+	rm -rf $(FRONTENDS_OUT)/fault
+	mkdir -p $(FRONTENDS_OUT)/fault
+	cp -r rtl $(FRONTENDS_OUT)/fault/rtl
+	sed -i 's/assign complete = psel && penable && pready_q;/assign complete = psel \&\& penable \&\& !pready_q;/' \
+	  $(FRONTENDS_OUT)/fault/rtl/top/apb_regs.v
+	! cmp -s rtl/top/apb_regs.v $(FRONTENDS_OUT)/fault/rtl/top/apb_regs.v
+	WORK_DIR=$(FRONTENDS_OUT)/fault GATE_RTL_DIR=$(FRONTENDS_OUT)/fault/rtl bash scripts/check_frontends.sh apb_regs \
+	  | tee $(FRONTENDS_OUT)/fault.log || true
+	grep -q 'failed (yosys exit [0-9]*)' $(FRONTENDS_OUT)/fault.log
+	grep -q '^FRONT-END CHECK FAILED$$' $(FRONTENDS_OUT)/fault.log

@@ -52,6 +52,8 @@ step scan_order make check-scan-order-fault
 step stop_pins make check-stop-pins NUM_CORES="$threads"
 step stop_pins_fault make check-stop-pins-fault NUM_CORES="$threads"
 step xcheck make xcheck
+step frontends make check-frontends
+step frontends_fault make check-frontends-fault
 
 echo "ci: ${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ] || { echo "failed steps:${failures}"; exit 1; }

@@ -170,8 +170,9 @@ chip integration needs, with figures from r16.
   macro input). Both passed at both levels in r09, r14 and r16. `gatesim` covers a reader
   fault only as far as the bench exercises it; no sign-off item proves the
   synthesized netlist equal to the RTL. The project's own reader comparison
-  (`scripts/check_frontends.sh`) is not a sign-off item; for the top its
-  proof is still undecided, which stays a failure (below).
+  (`make check-frontends`, in CI) is not a sign-off item. It proves every
+  module of the partition and 14 of the top's 17 alike in both readers,
+  and leaves the solver unproven (below).
 
 - Requests that meet: the run `test=review_cases,races,seed=3` now makes
   the three rows of the interface's table that no run made meet happen and
@@ -201,6 +202,33 @@ chip integration needs, with figures from r16.
   inverted. It only changes which packet leaves first when packets of two
   types are ready together, and the interface specification leaves that
   order free, so no check at the ports can see it.
+- Eight mutants of the partition survive (27 of 30 and 15 of 20, limits 26
+  and 14). With every one of the partition's 12 bench runs traced word by
+  word at the stream and APB ports, none of them changes a port of the top
+  in any cycle, for these reasons:
+  - `u_reader.rd_rec_last` without reset: it is loaded on every pop, and
+    nothing reads it while `rd_rec_valid` is low.
+  - `u_answer_sync.sync_q[0]` inverted: it adds one `rd_cmd_done` pulse in
+    the first cycle after `rd_up` rises, while `u_readout` cannot yet be
+    waiting for an answer.
+  - `clear_pending` held for one cycle only: the clear is lost only if a
+    readout command arrives in the `clear` cycle or the one before, and the
+    channel controller raises `clear` only with the partition idle, while
+    the registers refuse `CH_READ` unless the channel holds.
+  - `u_control.release_delay`, `lanes[3].add_accumulate` and
+    `u_control.run_active` without reset: every channel reset that the
+    controller applies spans at least four running `ch_clk` edges, which
+    load them with zero from logic that the reset holds.
+  - `pop` without its `~rd_rec_valid` term: a record can leave one cycle
+    later, and the interface gives no cycle timing for readout words.
+  - `command_open` cleared every cycle: the command is sent again until
+    the first answer, the partition refuses the repeats, and `u_readout`
+    ignores the extra answers.
+
+  The first, second, fifth and sixth do show at the partition's own pins,
+  and only a bench of the partition alone could catch them. There is none,
+  and the case of a readout command in the first cycle of `clear` is
+  exercised at no level.
 - Of the 17 rows of the interface's table of requests that meet, the bench
   checks the outcome of 10, partly checks 4 and exercises 3 without
   checking the outcome. The race checks have known limits: the overtaking
@@ -213,10 +241,14 @@ chip integration needs, with figures from r16.
 - The placement of the top differed between r14, r15 and r16, although the
   RTL, the flow and the thread count were the same and the floorplans are
   equal. Each of these builds was judged on its own; the cause is open.
-- `scripts/check_frontends.sh` proves that Yosys's own reader and
-  `read_slang` elaborate the partition alike. For the whole top the proof is
-  undecided, because the two readers name the solver's array registers
-  differently.
+- `make check-frontends` proves that Yosys's own reader and `read_slang`
+  elaborate every module of the partition and 14 of the top's modules
+  alike, each with the modules below it. `rls_engine`, `rls_solver` and
+  `mpla_top` itself are not proven. The two readers name the engine's array
+  registers differently (105 of 155 register wires), so the induction finds
+  no state to match and about a thousand equivalences stay unproven; run on
+  those modules, the script fails. `make check-frontends-fault` shows it
+  failing on one inverted condition in `apb_regs`.
 - The scan check drives a chain's first bit an eighth of a period after its
   first register's active edge, while the top's shift constraints time
   `scan_in[0..3]` from the rising edge (design review row T7).
@@ -257,8 +289,9 @@ The test command is:
 It runs the model tests, `signoff run --only lock,design,bench,mutants` on
 both levels, the partition flow through placement with the floorplan check,
 the top's synthesis, `signoff run --early` on both levels and the four-state
-check, and the stop and restart check at the partition pins with its fault
-target. Other targets: `make chan-place`, `make chan-final` (partition to GDS),
+check, the stop and restart check at the partition pins with its fault
+target, and the front-end comparison (`make check-frontends`) with its
+fault target. Other targets: `make chan-place`, `make chan-final` (partition to GDS),
 `make top-synth`, `make top-place`, `make top-eco` (the routed top's ECO),
 `make top-final` (top to GDS),
 `make handoff` (GDS, LEF, Liberty and SPEF of three corners, the netlist,
