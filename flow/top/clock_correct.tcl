@@ -8,10 +8,35 @@ source $::env(PROJECT_ROOT)/flow/top/clock_common.tcl
 # window the least delay wins, since every added delay costs the paths that
 # the group launches (the coefficient memory's read paths missed by 4 ps
 # with the group set mid-window).
-proc correct_error {sinks high} {
-  lassign [sink_window $sinks] early late
+proc correct_error {early late high} {
   return [expr {2.0 * max(0.0, $late - $high) + max(0.0, $::correct_low - $early) \
     + 0.01 * abs($early - $::correct_low)}]
+}
+
+# Timing drops the extracted parasitics of every net whose pins an edit
+# moves, and such a net then times as if it had no wire: in r17 a partition
+# pin's buffer came 0.20 ns earlier on its own net once a trial delay had
+# been put ahead of it and taken out again, so the stage took the delay
+# cells to add 0.12 ns where they added 0.39 ns. Each sink therefore keeps
+# the shift between its arrival before the edits and the arrival that
+# timing gives it after them.
+set correct_shift [dict create]
+
+# Return a group's window with the shift of each sink
+proc shifted_window {sinks} {
+  set early 1e9
+  set late -1e9
+  foreach sink $sinks {
+    lassign $sink pin inside_min inside_max
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e3} continue
+    if {[dict exists $::correct_shift $pin]} {
+      set arrival [expr {$arrival + [dict get $::correct_shift $pin]}]
+    }
+    set early [expr {min($early, $arrival + $inside_min)}]
+    set late [expr {max($late, $arrival + $inside_max)}]
+  }
+  return [list $early $late]
 }
 
 # Return the delay cell ahead of a buffer that this stage or the plan put
@@ -145,14 +170,12 @@ proc level_name {level} {
 # or a partition (with the buffer that feeds its pin). Returns a line for
 # the report, or "".
 proc correct_group {name sinks buffer high} {
-  lassign [sink_window $sinks] early late
+  lassign [shifted_window $sinks] early late
   if {$early >= $::correct_low - 1e-4 && $late <= $high + 1e-4} {
     return ""
   }
   set pins [lmap sink $sinks { lindex $sink 0 }]
   set first [expr {$buffer eq "" ? -1 : [buffer_level $buffer]}]
-  set best_level $first
-  set best_error [expr {$first < 0 ? [correct_error $sinks $high] : 1e9}]
   if {$buffer eq ""} {
     # A group on the builder's tree can only be made later
     if {$early >= $::correct_low} {
@@ -161,25 +184,51 @@ proc correct_group {name sinks buffer high} {
     }
     set buffer [own_buffer $name $pins]
   }
+
+  # Time every level, then the present one again with the same nets
+  # edited, which gives the shift
+  set windows {}
   for {set try 0} {$try <= [llength $::plan_delay_cells]} {incr try} {
     set_correct_level $buffer $try
-    set error [correct_error $sinks $high]
+    lappend windows [sink_window $sinks]
+  }
+  if {$first < 0} {
+    set_correct_level $buffer 0
+    drop_buffer $buffer $pins
+  } else {
+    set_correct_level $buffer $first
+  }
+  foreach sink $sinks {
+    dict unset ::correct_shift [lindex $sink 0]
+  }
+  lassign [sink_window $sinks] edited_early edited_late
+  set shift [expr {(($early - $edited_early) + ($late - $edited_late)) / 2.0}]
+  foreach sink $sinks {
+    dict set ::correct_shift [lindex $sink 0] $shift
+  }
+
+  # Keep the nearest level, the present one on a tie
+  set best_level $first
+  set best_error [expr {$first < 0 ? [correct_error $early $late $high] : 1e9}]
+  for {set try 0} {$try < [llength $windows]} {incr try} {
+    lassign [lindex $windows $try] try_early try_late
+    set error [correct_error [expr {$try_early + $shift}] [expr {$try_late + $shift}] $high]
     if {$error < $best_error - 1e-4 || ($try == $first && $error <= $best_error + 1e-4)} {
       set best_level $try
       set best_error $error
     }
   }
-  if {$best_level < 0} {
-    set_correct_level $buffer 0
-    drop_buffer $buffer $pins
-  } else {
+  if {$best_level >= 0} {
+    if {$first < 0} {
+      set buffer [own_buffer $name $pins]
+    }
     set_correct_level $buffer $best_level
   }
-  lassign [sink_window $sinks] new_early new_late
+  lassign [shifted_window $sinks] new_early new_late
   incr ::correct_changed [expr {$best_level != $first}]
-  return [format "%s correct: %d sinks on %s from %.3f to %.3f ns on %s, now %.3f to %.3f ns on %s" \
+  return [format "%s correct: %d sinks on %s from %.3f to %.3f ns on %s, now %.3f to %.3f ns on %s (edits shift %.3f ns)" \
     $::plan_clock [llength $sinks] $name $early $late [level_name $first] \
-    $new_early $new_late [level_name $best_level]]
+    $new_early $new_late [level_name $best_level] $shift]
 }
 
 # Return the domain's groups: each partition's clock pin, with the latency
@@ -216,9 +265,14 @@ proc correct_groups {} {
 # Return the partitions' and the top's windows, the partitions' offset by
 # the difference that flat timing found against their views
 proc correct_windows {} {
-  lassign [plan_windows] chan_early chan_late top_early top_late
-  set offset $::clock_correct_partition_offset
-  return [list [expr {$chan_early + $offset}] [expr {$chan_late + $offset}] $top_early $top_late]
+  set windows [dict create partition {1e9 -1e9} top {1e9 -1e9}]
+  foreach group [correct_groups] {
+    lassign $group kind name sinks
+    lassign [shifted_window $sinks] early late
+    lassign [dict get $windows $kind] kind_early kind_late
+    dict set windows $kind [list [expr {min($kind_early, $early)}] [expr {max($kind_late, $late)}]]
+  }
+  return [concat [dict get $windows partition] [dict get $windows top]]
 }
 
 # Draw the window from the extracted arrivals: its late bound is the
@@ -264,7 +318,7 @@ foreach pass {late early} {
   puts $correct_report $line
   foreach group [correct_groups] {
     lassign $group kind name sinks buffer
-    lassign [sink_window $sinks] early late
+    lassign [shifted_window $sinks] early late
     set high [expr {$kind eq "top" ? min($correct_high, $correct_top_high) : $correct_high}]
     if {$pass eq "late" && ($kind ne "top" || $late <= $correct_top_high + 1e-4)} continue
     if {$pass eq "late"} {

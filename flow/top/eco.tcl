@@ -499,6 +499,7 @@ puts "ECO: detailed route left $markers markers in $drc_report"
 puts "ECO: extracting [$block getName] after repair"
 annotate_parasitics $build/$::stem
 end_step "extraction after"
+set ::correct_shift [dict create]
 report_eco after
 set correct_report [open $build/reports/${::stem}_clock_correct.txt a]
 puts $correct_report [correct_summary "routed and extracted"]
