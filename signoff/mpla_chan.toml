@@ -23,6 +23,24 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# Bench of the partition alone, at its own pins
+[[extra_bench]]
+top = "mpla_chan_tb"
+files = [
+  "rtl/lib/mpla_clock_gate.v",
+  "rtl/lib/mpla_reset_sync.v",
+  "rtl/lib/mpla_sram_2p_1024x32.v",
+  "rtl/lib/mpla_sync.v",
+  "rtl/chan/mpla_chan.v",
+  "rtl/chan/mpla_chan_control.v",
+  "rtl/chan/mpla_chan_lane.v",
+  "rtl/chan/mpla_chan_reader.v",
+  "rtl/chan/mpla_chan_timebase.v",
+  "tb/mpla_chan_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=basic", "+test=saturate", "+test=resets", "+test=races"]
+
 # Port budgets of the partition, derived from the top's clock tree plan in
 # the partition's SDC
 [[timing.port]]

@@ -202,33 +202,33 @@ chip integration needs, with figures from r16.
   inverted. It only changes which packet leaves first when packets of two
   types are ready together, and the interface specification leaves that
   order free, so no check at the ports can see it.
-- Eight mutants of the partition survive (27 of 30 and 15 of 20, limits 26
-  and 14). With every one of the partition's 12 bench runs traced word by
-  word at the stream and APB ports, none of them changes a port of the top
-  in any cycle, for these reasons:
-  - `u_reader.rd_rec_last` without reset: it is loaded on every pop, and
-    nothing reads it while `rd_rec_valid` is low.
-  - `u_answer_sync.sync_q[0]` inverted: it adds one `rd_cmd_done` pulse in
-    the first cycle after `rd_up` rises, while `u_readout` cannot yet be
-    waiting for an answer.
-  - `clear_pending` held for one cycle only: the clear is lost only if a
-    readout command arrives in the `clear` cycle or the one before, and the
-    channel controller raises `clear` only with the partition idle, while
-    the registers refuse `CH_READ` unless the channel holds.
-  - `u_control.release_delay`, `lanes[3].add_accumulate` and
-    `u_control.run_active` without reset: every channel reset that the
-    controller applies spans at least four running `ch_clk` edges, which
-    load them with zero from logic that the reset holds.
-  - `pop` without its `~rd_rec_valid` term: a record can leave one cycle
-    later, and the interface gives no cycle timing for readout words.
-  - `command_open` cleared every cycle: the command is sent again until
-    the first answer, the partition refuses the repeats, and `u_readout`
-    ignores the extra answers.
+- Eight mutants of the partition survive the top's bench, which is the
+  one that counts at a release (27 of 30 and 15 of 20, limits 26 and 14).
+  With every one of its 12 runs traced word by word at the stream and APB
+  ports, none of them changes a port of the top in any cycle. A bench of
+  the partition alone (`tb/mpla_chan_tb.sv`, an extra bench of the
+  partition's sign-off, which counts outside a release) checks the
+  partition's own pins against the interface specification and catches
+  three of them, which brings the partition to 29 of 30 and 16 of 20:
+  - `u_answer_sync.sync_q[0]` inverted adds one `rd_cmd_done` pulse in the
+    first cycle after `rd_up` rises, with no command pending.
+  - `command_open` cleared every cycle sends the command again until the
+    first answer, and the partition answers the repeats.
+  - `clear_pending` held for one cycle only loses a clear that meets a
+    readout command; the top never lets them meet, since the channel
+    controller raises `clear` only with the partition idle and the
+    registers refuse `CH_READ` unless the channel holds.
 
-  The first, second, fifth and sixth do show at the partition's own pins,
-  and only a bench of the partition alone could catch them. There is none,
-  and the case of a readout command in the first cycle of `clear` is
-  exercised at no level.
+  The other five cannot be seen at either level's pins under legal
+  stimulus:
+  - `u_reader.rd_rec_last` without reset is loaded on every pop, and the
+    specification defines it only on a record that moves.
+  - `pop` without its `~rd_rec_valid` term lets a record leave one cycle
+    later, and the specification gives no cycle timing for records.
+  - `u_control.release_delay`, `lanes[3].add_accumulate` and
+    `u_control.run_active` without reset: every channel reset spans at
+    least four running `ch_clk` edges, which load them with zero from
+    logic that the reset holds.
 - Of the 17 rows of the interface's table of requests that meet, the bench
   checks the outcome of 10, partly checks 4 and exercises 3 without
   checking the outcome. The race checks have known limits: the overtaking
