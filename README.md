@@ -26,6 +26,15 @@ interface's races), gave `SIGNOFF PASS` for `mpla_chan` (30 checks) and
 for `mpla_top` (31 checks). `signoff/pending` is empty. The figures below
 are r16's and its release run's unless another run is named.
 
+**The flow at the head of main does not yet close.** Two flow faults were
+found after release 1.0 and fixed: the top's placement varied from run to
+run (`d52feab`), and the ECO stage's clock correction judged its delay
+levels about 0.2 ns early (`c1b291b`). Rebuilt with both fixes (r17b, on
+`9c6b952`), both levels end `SIGNOFF PASS`, but the project's flat timing
+finds the `core_clk` skew across both levels at 0.507 ns, 7 ps over the
+0.5 ns limit (runs/r17_repeatable_placement). Release 1.0 stays on r16's
+build and flow.
+
 **RTL changes since the freeze at `8161a64`.** One, in commit `32a0e7a`:
 `u_readout` drives each partition's `rd_rec_ready` from a registered copy
 of its `rd_up`, because flat timing of r08 found a path that left a
@@ -193,10 +202,15 @@ chip integration needs, with figures from r16.
 
 ## What is open
 
-- The `core_clk` skew is met with 0.029 ns to spare (0.471 ns in r16). The
-  ECO stage counts the partitions 0.07 ns later than their views give, the
-  difference that flat timing measured in r12, and in r13 the partitions'
-  latest register still came 0.019 ns later than that estimate.
+- `core_clk` skew across both levels: 0.471 ns in r16 (the release), but
+  0.521 ns in r17 and 0.507 ns in r17b, the flow at the head of main
+  (limit 0.5 ns). The earliest sinks are a partition's registers (2.085 ns)
+  and the latest the top's (2.592 ns). The ECO stage cannot close the gap
+  with its levels: the lightest delay cell adds 0.25 ns at a partition pin,
+  and most late top register groups hang on the tree builder's nets, which
+  it can only make later. A finer step at the partition pins is not yet
+  built. The stage counts the partitions 0.07 ns later than their views
+  give, which matched flat timing within 10 ps in r16, r17 and r17b.
 - One control mutant of the top survives (19 of 20, limit 14):
   `rtl/top/stream_out.v` line 43, whose case match for the readout arm is
   inverted. It only changes which packet leaves first when packets of two
@@ -238,9 +252,12 @@ chip integration needs, with figures from r16.
   the sweep windows come from the RTL's timing, so a change of that timing
   makes the run fail with "never met" rather than pass unchecked.
   Channels 1 and 2 are used, since channel 0's clock is locked to `pclk`.
-- The placement of the top differed between r14, r15 and r16, although the
-  RTL, the flow and the thread count were the same and the floorplans are
-  equal. Each of these builds was judged on its own; the cause is open.
+- Repeatability: the top's placement differed between r14, r15 and r16,
+  because each channel's strip cells were ordered by their database
+  handles. Since `d52feab` they are ordered by name, and two runs of the
+  place stage give the same database. The clock tree stage still differs
+  between two runs from one placement in the orientation of 8 channel clock
+  delay buffers; that cause was not traced.
 - `make check-frontends` proves that Yosys's own reader and `read_slang`
   elaborate every module of the partition and 14 of the top's modules
   alike, each with the modules below it. `rls_engine`, `rls_solver` and
