@@ -78,8 +78,10 @@ r17b
 r17b ran ``make signoff`` again in r17's clone, pulled to ``9c6b952``
 (the corrected estimate and the partition's own bench), at 17:28. Only the
 ECO stages and the later ones were redone, since the stages are stamped by
-content. Neither ECO round changed a group, and flat timing missed by
-7 ps::
+content. Both levels ended ``SIGNOFF PASS`` (the partition with 29 checks,
+its own bench catching 29 of 30 and 16 of 20 mutants; the top with 30,
+setup +0.029 ns, hold +0.050 ns, 72.2 mW). Neither ECO round changed a
+group, and flat timing missed by 7 ps::
 
   core_clk correct: routed and extracted, top registers 2.254 to 2.592 ns,
     partitions 2.091 to 2.485 ns, domain spread 0.501 ns (MISS)
@@ -101,9 +103,10 @@ database and not tried in a run.
 ========================================= ========== ========== ==========
 Item                                      r16        r17        r17b
 ========================================= ========== ========== ==========
-Top sign-off                              PASS       PASS       see below
-Top setup, slow / hold, fast (sign-off)   +0.078 /   +0.010 /   see below
-                                          +0.052 ns  +0.065 ns
+Top sign-off                              PASS       PASS       PASS
+Top setup, slow / hold, fast (sign-off)   +0.078 /   +0.010 /   +0.029 /
+                                          +0.052 ns  +0.065 ns  +0.050 ns
+Top standard-cell area (um2)              816,852    814,736    814,696
 ``core_clk`` skew, flat, slow             0.471 ns   0.521 ns   0.507 ns
 ``core_clk`` flat setup, slow             +0.078 ns  +0.010 ns  +0.029 ns
 ``core_clk`` insertion in the top, slow   2.580 ns   2.573 ns   2.592 ns
