@@ -113,3 +113,5 @@ Top standard-cell area (um2)              816,852    814,736    814,696
 Project steps passed                      11 of 11   10 of 11   10 of 11
 ========================================= ========== ========== ==========
 
+
+.. image:: images/r17b_mpla_top_final.png
