@@ -23,8 +23,9 @@ shift, stop and restart at the partition pins, and the four-state check.
 `signoff run --release` on that build, at commit `3a35de6` (whose flow and
 RTL are those of `ce7644a`, and whose bench adds the checks of the
 interface's races), gave `SIGNOFF PASS` for `mpla_chan` (30 checks) and
-for `mpla_top` (31 checks). `signoff/pending` is empty. The figures below
-are r16's and its release run's unless another run is named.
+for `mpla_top` (31 checks). No item is pending (there is no
+`signoff/pending` list). The figures below are r16's and its release run's
+unless another run is named.
 
 **The flow at the head of main does not yet close.** Two flow faults were
 found after release 1.0 and fixed: the top's placement varied from run to
@@ -47,7 +48,9 @@ T1), and the bench figures are the same.
 "Bench" rows come from `signoff run --release` on r16's build at commit
 `3a35de6`, whose bench, coverage, mutant and gate-level runs were part of
 that sign-off. CI (`make ci`, 11 steps) passed through `.ci/run` on a clean
-clone of commit `cffa42b`, whose flow and RTL are those of r16.
+clone of commit `cffa42b`, whose flow and RTL are those of r16, and the 13
+steps of today's `make ci` passed in a run of `.ci/run` with an empty home
+folder on a clean clone of `60b427c` (15 minutes).
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
