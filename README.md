@@ -48,9 +48,9 @@ T1), and the bench figures are the same.
 "Bench" rows come from `signoff run --release` on r16's build at commit
 `3a35de6`, whose bench, coverage, mutant and gate-level runs were part of
 that sign-off. CI (`make ci`, 11 steps) passed through `.ci/run` on a clean
-clone of commit `cffa42b`, whose flow and RTL are those of r16, and the 13
-steps of today's `make ci` passed in a run of `.ci/run` with an empty home
-folder on a clean clone of `60b427c` (15 minutes).
+clone of commit `cffa42b`, whose flow and RTL are those of r16. The 13
+steps that `make ci` has had since `039175b` passed in a run of `.ci/run`
+with an empty home folder on a clean clone of `60b427c` (15 minutes).
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
