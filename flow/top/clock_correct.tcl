@@ -39,6 +39,17 @@ proc shifted_window {sinks} {
   return [list $early $late]
 }
 
+# The correction's delay levels, lightest first. Those of the plan are
+# interleaved with plain buffers, whose steps are finer: measured at the
+# partition pins on r17b's routed top, with the edited nets unextracted,
+# sg13g2_buf_8 ahead of the pin's buffer added 0.110 ns, sg13g2_buf_2
+# 0.159 ns, sg13g2_buf_1 0.198 ns and sg13g2_dlygate4sd1_1 0.312 ns. With
+# the plan's levels alone the lightest step at a partition pin was 0.25 ns
+# once routed, which left r17b's earliest partition 7 ps outside the skew
+# limit: delayed by that step it would have become the domain's latest sink.
+# (sg13g2_buf_4, 0.167 ns, is left out: it is no finer than sg13g2_buf_2.)
+set correct_delay_cells [list sg13g2_buf_8 sg13g2_buf_2 {*}$plan_delay_cells]
+
 # Return the delay cell ahead of a buffer that this stage or the plan put
 # there, or ""
 proc buffer_delay {buffer} {
@@ -56,7 +67,11 @@ proc buffer_level {buffer} {
   if {$delay eq ""} {
     return 0
   }
-  return [expr {[lsearch -exact $::plan_delay_cells [[$delay getMaster] getName]] + 1}]
+  set level [lsearch -exact $::correct_delay_cells [[$delay getMaster] getName]]
+  if {$level < 0} {
+    error "[$delay getName] is [[$delay getMaster] getName], which is no delay level"
+  }
+  return [expr {$level + 1}]
 }
 
 # Hang a group that sits on a tree net of the builder's on a buffer of its
@@ -137,7 +152,7 @@ proc set_correct_level {buffer level} {
     }
     return
   }
-  set master [[ord::get_db] findMaster [lindex $::plan_delay_cells [expr {$level - 1}]]]
+  set master [[ord::get_db] findMaster [lindex $::correct_delay_cells [expr {$level - 1}]]]
   if {$delay ne ""} {
     $delay swapMaster $master
     return
@@ -161,7 +176,7 @@ proc level_name {level} {
   } elseif {$level == 0} {
     return "its buffer alone"
   }
-  return "[lindex $::plan_delay_cells [expr {$level - 1}]] ahead of its buffer"
+  return "[lindex $::correct_delay_cells [expr {$level - 1}]] ahead of its buffer"
 }
 
 # Try every level of a group that lies outside the window and keep the
@@ -188,7 +203,7 @@ proc correct_group {name sinks buffer high} {
   # Time every level, then the present one again with the same nets
   # edited, which gives the shift
   set windows {}
-  for {set try 0} {$try <= [llength $::plan_delay_cells]} {incr try} {
+  for {set try 0} {$try <= [llength $::correct_delay_cells]} {incr try} {
     set_correct_level $buffer $try
     lappend windows [sink_window $sinks]
   }
