@@ -224,10 +224,23 @@ proc correct_group {name sinks buffer high} {
 
   # Keep the nearest level, the present one on a tie
   set best_level $first
+  set ::correct_trials {}
   set best_error [expr {$first < 0 ? [correct_error $early $late $high] : 1e9}]
   for {set try 0} {$try < [llength $windows]} {incr try} {
     lassign [lindex $windows $try] try_early try_late
-    set error [correct_error [expr {$try_early + $shift}] [expr {$try_late + $shift}] $high]
+    set try_early [expr {$try_early + $shift}]
+    set try_late [expr {$try_late + $shift}]
+
+    # Judge the present level by the arrivals before the edits. Timed
+    # first, with nothing edited yet, it needs no shift, and r17's database
+    # showed u_chan2 0.094 ns inside the window that it missed.
+    if {$try == $first} {
+      set try_early $early
+      set try_late $late
+    }
+    set error [correct_error $try_early $try_late $high]
+    lappend ::correct_trials [format "%s correct:   %s on %s: %.3f to %.3f ns, error %.4f" \
+      $::plan_clock $name [level_name $try] $try_early $try_late $error]
     if {$error < $best_error - 1e-4 || ($try == $first && $error <= $best_error + 1e-4)} {
       set best_level $try
       set best_error $error
@@ -241,9 +254,9 @@ proc correct_group {name sinks buffer high} {
   }
   lassign [shifted_window $sinks] new_early new_late
   incr ::correct_changed [expr {$best_level != $first}]
-  return [format "%s correct: %d sinks on %s from %.3f to %.3f ns on %s, now %.3f to %.3f ns on %s (edits shift %.3f ns)" \
+  return [join [concat $::correct_trials [list [format "%s correct: %d sinks on %s from %.3f to %.3f ns on %s, now %.3f to %.3f ns on %s (edits shift %.3f ns)" \
     $::plan_clock [llength $sinks] $name $early $late [level_name $first] \
-    $new_early $new_late [level_name $best_level] $shift]
+    $new_early $new_late [level_name $best_level] $shift]]] "\n"]
 }
 
 # Return the domain's groups: each partition's clock pin, with the latency
