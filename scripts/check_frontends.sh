@@ -13,14 +13,11 @@ PROOF_TIMEOUT=${PROOF_TIMEOUT:-1200}
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 
 modules=("$@")
-# The solver's engine, the solver and the whole top are left out by default.
-# The two readers name the engine's array registers differently, so the
-# induction finds no state to match and about a thousand of their equivalences
-# stay unproven.
 if [ ${#modules[@]} -eq 0 ]; then
   modules=(mpla_chan_timebase mpla_chan_control mpla_chan_reader mpla_chan
            apb_core_bridge apb_regs chan_ctrl crossing_link pattern_fifo predictor readout
-           stream_out skid_buffer rls_average rls_divider rls_intake rls_multiplier rls_scanner)
+           stream_out skid_buffer rls_average rls_divider rls_intake rls_multiplier rls_scanner
+           rls_engine rls_solver mpla_top)
 fi
 
 # Black-box views
@@ -36,6 +33,94 @@ liberty="$liberty read_liberty -lib $cell_lib;"
 
 mkdir -p "$WORK_DIR"
 failed=0
+
+# Cut point rewiring
+# Every cell that reads a matched signal of either side is made to read the
+# output of its equivalence cell instead, so that each equivalence is proven on
+# its own cone with the matched signals as shared inputs. Without this the
+# induction has to carry both copies of every datapath, and the engine's proof
+# does not finish. Every equivalence is still proven, so a wrong pairing fails.
+cut_script=$WORK_DIR/equiv_cut.py
+cat > "$cut_script" <<'PYTHON'
+import re, sys
+src, dst = sys.argv[1], sys.argv[2]
+lines = open(src).read().split('\n')
+width = {}
+for l in lines:
+    s = l.strip()
+    if s.startswith('wire '):
+        t = s.split()
+        w = int(t[t.index('width') + 1]) if 'width' in t else 1
+        width[t[-1]] = w
+tok = re.compile(r"\{|\}|\\\S+|\$\S+|\[\d+(?::\d+)?\]|\d+'[01xzm-]*|-?\d+")
+def bits(sig):
+    parts = []; ts = tok.findall(sig); i = 0
+    while i < len(ts):
+        t = ts[i]
+        if t in '{}': i += 1; continue
+        if t[0] in '\\$':
+            if i + 1 < len(ts) and ts[i + 1].startswith('['):
+                r = ts[i + 1][1:-1].split(':'); hi = int(r[0]); lo = int(r[-1]); i += 2
+            else:
+                hi = width[t] - 1; lo = 0; i += 1
+            parts.append([(t, b) for b in range(lo, hi + 1)])
+        elif "'" in t:
+            v = t.split("'")[1]; parts.append([('const', c) for c in reversed(v)]); i += 1
+        else:
+            parts.append([('const', c) for c in reversed(format(int(t) & 0xffffffff, '032b'))]); i += 1
+    return [x for p in reversed(parts) for x in p]
+def text(bl):
+    parts = []
+    for n, b in reversed(bl):
+        parts.append("1'" + b if n == 'const' else '%s [%d]' % (n, b))
+    return parts[0] if len(parts) == 1 else '{ ' + ' '.join(parts) + ' }'
+# Read cells and ports
+cells = []; cur = None
+for i, l in enumerate(lines):
+    s = l.strip()
+    if s.startswith('cell '):
+        cur = {'type': s.split()[1], 'conns': {}}; cells.append(cur)
+    elif s == 'end':
+        cur = None
+    elif cur is not None and s.startswith('connect '):
+        p = s.split(None, 2); cur['conns'][p[1]] = (i, p[2])
+parent = {}
+def find(x):
+    while parent.get(x, x) != x:
+        x = parent[x]
+    return x
+# Join aliased bits
+for l in lines:
+    if l.startswith('  connect '):
+        m = re.match(r"(\\\S+(?: \[\d+(?::\d+)?\])?|\$\S+(?: \[\d+(?::\d+)?\])?|\{[^}]*\})\s+(.*)$", l.strip()[8:])
+        lb = bits(m.group(1)); rb = bits(m.group(2))
+        for x, y in zip(lb, rb):
+            if x[0] != 'const' and y[0] != 'const':
+                fx, fy = find(x), find(y)
+                if fx != fy: parent[fx] = fy
+# Map both sides of every equivalence onto its output
+cut = {}
+for c in cells:
+    if c['type'] == '$equiv':
+        a = bits(c['conns']['\\A'][1]); b = bits(c['conns']['\\B'][1]); y = bits(c['conns']['\\Y'][1])
+        for k in range(len(y)):
+            if a[k][0] != 'const': cut[find(a[k])] = y[k]
+            if b[k][0] != 'const': cut[find(b[k])] = y[k]
+# Rewire the inputs of every other cell
+outputs = {'\\Y', '\\Q', '\\X', '\\CO'}
+changed = 0
+for c in cells:
+    if c['type'] == '$equiv':
+        continue
+    for port, (i, sig) in c['conns'].items():
+        if port in outputs:
+            continue
+        bl = bits(sig); nb = [cut.get(find(x), x) if x[0] != 'const' else x for x in bl]
+        if nb != bl:
+            lines[i] = lines[i][:lines[i].index('connect')] + 'connect %s %s' % (port, text(nb)); changed += 1
+open(dst, 'w').write('\n'.join(lines))
+print('%d cut points, %d cell inputs rewired' % (len(cut), changed))
+PYTHON
 
 for module in "${modules[@]}"; do
   # Pick the source set of the module
@@ -57,12 +142,16 @@ for module in "${modules[@]}"; do
   log=$WORK_DIR/$module.log
 
   # Write the proof script
+  # Arrays are mapped word by word without memory optimization on both sides.
+  # read_slang keeps every array as a memory and the optimizer would widen its
+  # words into one register, while Yosys's reader splits most arrays into
+  # registers itself. Both sides then name each word array[index].
   cat > "$script" <<YOSYS
 $liberty
 read_verilog -defer -sv $sources
 hierarchy -check -top $module
 proc
-memory -nomap
+memory_collect
 memory_map
 flatten
 opt_clean
@@ -76,7 +165,7 @@ $gate_read
 setattr -unset init
 hierarchy -check -top $module
 proc
-memory -nomap
+memory_collect
 memory_map
 flatten
 opt_clean
@@ -90,6 +179,10 @@ design -copy-from gate -as gate gate
 equiv_make gold gate equiv
 hierarchy -top equiv
 clk2fflogic
+write_rtlil $WORK_DIR/$module.equiv.il
+! python3 $cut_script $WORK_DIR/$module.equiv.il $WORK_DIR/$module.cut.il
+design -reset
+read_rtlil $WORK_DIR/$module.cut.il
 equiv_simple -seq $SEQ
 equiv_induct -seq $SEQ
 equiv_status -assert
