@@ -8,7 +8,7 @@ connect its pins and run your TopMetal2 grid across its supply straps. The
 partition's views are handed over as well, for timing, LVS and DRC through
 the hierarchy, but nothing of the chip connects to a partition directly.
 
-Every figure below comes from run r16, commit ``ce7644a``, in which
+Every figure below comes from run r18, commit ``13b8bf5``, in which
 ``make signoff`` rebuilt both levels from an empty build folder on a clean
 clone of that commit, wrote their final databases and hand-off views and
 ran the project's checks on them. Release 1.0 (see the README) was signed
@@ -55,7 +55,7 @@ clock with its early and late arrival, and the flow's worst slack at that
 corner. ``make handoff`` reads every file back in a fresh session with the
 handed-off netlist, Liberty and parasitics alone, and fails if the worst
 setup or hold slack, over all paths or over the port paths, differs from the
-flow's by more than 2 ps. In r16 all twelve files read back without a
+flow's by more than 2 ps. In r18 all twelve files read back without a
 message and gave the flow's figures:
 
 ========== ===== ======= ============ ========== ============== =============
@@ -67,12 +67,12 @@ mpla_chan  func  typ     +2.3437      +0.0909    +2.3437        +0.3142
 mpla_chan  shift slow    +2.9028      +0.1214    +2.9028        +0.6311
 mpla_chan  shift fast    +6.4896      +0.0503    +6.4896        +0.1225
 mpla_chan  shift typ     +5.2338      +0.0909    +5.2338        +0.3142
-mpla_top   func  slow    +0.0781      +0.2113    +1.8122        +0.2612
-mpla_top   func  fast    +0.9830      +0.0515    +0.9830        +0.0515
-mpla_top   func  typ     +1.2996      +0.1234    +1.2996        +0.1264
-mpla_top   shift slow    +0.9158      +0.2115    +9.9651        +0.2612
-mpla_top   shift fast    +2.7109      +0.0515    +10.5043       +0.0515
-mpla_top   shift typ     +2.2234      +0.1234    +10.3444       +0.1264
+mpla_top   func  slow    +0.0124      +0.1783    +1.3115        +0.4073
+mpla_top   func  fast    +0.9746      +0.0569    +0.9746        +0.0984
+mpla_top   func  typ     +1.2921      +0.1023    +1.2921        +0.2026
+mpla_top   shift slow    +0.9577      +0.1784    +10.0069       +0.4073
+mpla_top   shift fast    +2.7953      +0.0568    +10.5191       +0.0984
+mpla_top   shift typ     +2.1966      +0.1023    +10.3685       +0.2026
 ========== ===== ======= ============ ========== ============== =============
 
 The port columns give the worst of the paths from the inputs and to the
@@ -140,7 +140,7 @@ The sign-off of each level reports these worst static drops, which add to
 Level      VDD                  VSS
 ========== ==================== ====================
 mpla_chan  0.072% (0.867 mV)    0.062% (0.744 mV)
-mpla_top   0.110% (1.32 mV)     0.168% (2.01 mV)
+mpla_top   0.137% (1.64 mV)     0.181% (2.17 mV)
 ========== ==================== ====================
 
 Clocks
@@ -185,16 +185,16 @@ Clock                Top's registers   Partitions'       Spread, both
                      (limit 2.7 ns)    registers         levels
                                        (limit 4.6 ns)    (limit 0.5 ns)
 ==================== ================= ================= =================
-``ch0_clk`` to       2.456 to 2.478    2.589 to 2.647    0.332
+``ch0_clk`` to       2.394 to 2.427    2.585 to 2.614    0.332
 ``ch3_clk``
-``core_clk``         2.580             2.699             0.471
-``pclk``             1.550             none              0.219
+``core_clk``         2.598             2.608             0.477
+``pclk``             1.511             none              0.261
 ==================== ================= ================= =================
 
 The top's own Liberty views also carry clock tree arcs, but these do not
 agree with flat timing. In r09 the maximum arc of ``core_clk`` at the slow corner
 was 1.352 ns against 2.710 ns in flat timing, and at the typical corner its minimum
-arc (1.305 ns) was larger than its maximum (0.837 ns). The views of r16 were
+arc (1.305 ns) was larger than its maximum (0.837 ns). The views of r18 were
 not compared again. Do not take the top's
 arcs as its insertion. Use the figures above, and at the other corners the
 reference arrivals in the header of each hand-off SDC.
@@ -277,8 +277,8 @@ of 3.9 ns means that you deliver ``res_tready`` at most 3.9 ns after the
 it until that edge. An output maximum of 3.9 ns leaves you the last 3.9 ns
 before the next such edge, your setup included, and a minimum of 0.0 means
 that your capture needs no hold past the edge. The header of each hand-off
-SDC gives that arrival for its corner (at ``slow``, 2.159 ns early and
-2.386 ns late for ``core_clk``, 1.312 ns and 1.450 ns for ``pclk``). Either
+SDC gives that arrival for its corner (at ``slow``, 2.208 ns early and
+2.440 ns late for ``core_clk``, 1.253 ns and 1.385 ns for ``pclk``). Either
 clock your interface registers at that arrival, or take it into your own
 budget.
 
@@ -343,21 +343,22 @@ every bit after that number of cycles.
 What is not signed off
 ----------------------
 
-In r16 both levels end ``SIGNOFF PASS``, the partition with 29 checks and
+In r18 both levels end ``SIGNOFF PASS``, the partition with 29 checks and
 the top with 30, and ``signoff run --release`` passes on both (see the
 README for its commit and figures). Every project check of the run passes:
 flat setup, hold, recovery and removal at both corners, the skew and
-insertion of every clock (``core_clk`` skew 0.471 ns and insertion
-2.580 ns at the slow corner), the layout check, scan shift, the partition's
+insertion of every clock (``core_clk`` skew 0.477 ns and insertion
+2.598 ns at the slow corner), the layout check, scan shift, the partition's
 clock tree check, the stop and restart check at the partition pins, the
 four-state check and the read-back of the hand-off constraints.
 
 Not signed off, and open:
 
-- The ``core_clk`` skew across both levels has 0.029 ns to spare at the
-  slow corner. The top's tree counts the partitions 0.07 ns later than their
-  views give, a figure taken from flat timing of an earlier build.
-- The comparison of the two Verilog front ends is not part of
-  ``make signoff``. It proves that they read the partition alike and leaves
-  the whole top undecided.
+- The ``core_clk`` skew across both levels has 0.023 ns to spare at the
+  slow corner, and the top's worst ``core_clk`` setup 0.012 ns. The top's
+  tree counts the partitions 0.07 ns later than their views give, a figure
+  taken from flat timing of an earlier build.
+- The comparison of the two Verilog front ends (``make check-frontends``)
+  is not part of ``make signoff``. It proves that they read every module of
+  both levels alike, the whole top included, and runs in CI.
 - The top's own Liberty views do not give its insertion (see Clocks).

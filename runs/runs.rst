@@ -39,6 +39,10 @@ r16rc    mpla_chan    release        +1.37  0.00   +0.05  0        0     247,666
 r16r     mpla_top     release        +0.08  0.00   +0.05  0        0     816,852   r15_r16_clean_signoff (SIGNOFF PASS, 31)
 r17      mpla_top     sign-off       +0.01  0.00   +0.07  0        0     814,736   r17_repeatable_placement (SIGNOFF PASS, flat skew 0.521)
 r17b     mpla_top     sign-off       +0.03  0.00   +0.05  0        0     814,696   r17_repeatable_placement (SIGNOFF PASS, flat skew 0.507)
+r18c     mpla_chan    sign-off       +1.37  0.00   +0.05  0        0     247,666   r18_clean_signoff (SIGNOFF PASS)
+r18      mpla_top     sign-off       +0.01  0.00   +0.06  0        0     814,733   r18_clean_signoff (SIGNOFF PASS, flat skew 0.477)
+r18rc    mpla_chan    release        +1.37  0.00   +0.05  0        0     247,666   r18_clean_signoff (SIGNOFF PASS, 30)
+r18r     mpla_top     release        +0.01  0.00   +0.06  0        0     814,733   r18_clean_signoff (SIGNOFF PASS, 31)
 ======== ============ ============== ====== ====== ====== ======== ===== ========= =============================
 
 The r10, r11, r12 and r13 (top) figures are the flow's own after its ECO

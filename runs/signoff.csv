@@ -26,16 +26,16 @@ mpla_top,bench_restart_latency_max,2
 mpla_top,bench_samples_per_clock,4
 mpla_top,bench_stop_latency_apb_max,4
 mpla_top,bench_stop_latency_max,0
-mpla_top,cell_area_um2,816852
+mpla_top,cell_area_um2,814733
 mpla_top,core_area_um2,7.50536e+06
 mpla_top,die_area_um2,7.5524e+06
 mpla_top,excepted_endpoints,4644
 mpla_top,exceptions,24
-mpla_top,hold_slack_ns,0.051525
+mpla_top,hold_slack_ns,0.056833
 mpla_top,max_delays_ns,33
 mpla_top,period_ns,10
-mpla_top,power_mw,72.4138
-mpla_top,setup_slack_ns,0.078073
+mpla_top,power_mw,72.2643
+mpla_top,setup_slack_ns,0.012371
 mpla_top,synth_cells,37983
 mpla_top,timed_endpoints,27335
-mpla_top,wire_length_um,3.03249e+06
+mpla_top,wire_length_um,2.98077e+06

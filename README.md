@@ -10,31 +10,30 @@ the result stream and the four channel clock and reset controllers. The
 channel is one hardened partition, `mpla_chan`, placed four times in the top,
 `mpla_top`.
 
-![The top, routed: four partitions along the west edge, solver and SRAMs in the east](runs/images/r16_mpla_top_final.png)
+![The top, routed: four partitions along the west edge, solver and SRAMs in the east](runs/images/r18_mpla_top_final.png)
 
-**Status: release 1.0, both levels `SIGNOFF PASS` (runs/r16).**
-`make signoff NUM_CORES=8 SIGNOFF_CHAN_JOBS=4` on a clean clone of commit
-`ce7644a`, from an empty build folder, rebuilt both levels to GDS (r16).
-Both ended `SIGNOFF PASS`, the partition with 29 checks and the top with 30
-(setup +0.078 ns, hold +0.052 ns, 816,852 um2, 72.4 mW), and every project
-step passed: the hand-off, flat timing at both corners (`core_clk` skew
-0.471 ns, insertion within the top 2.580 ns), layout and channels, scan
-shift, stop and restart at the partition pins, and the four-state check.
-`signoff run --release` on that build, at commit `3a35de6` (whose flow and
-RTL are those of `ce7644a`, and whose bench adds the checks of the
-interface's races), gave `SIGNOFF PASS` for `mpla_chan` (30 checks) and
-for `mpla_top` (31 checks). No item is pending (there is no
-`signoff/pending` list). The figures below are r16's and its release run's
+**Status: release 1.0, both levels `SIGNOFF PASS` (runs/r18).**
+`NUM_CORES=8 bash scripts/signoff.sh` (what `make signoff` runs) on a clean
+clone of commit `13b8bf5`, from an empty build folder, rebuilt both levels
+to GDS (r18). Both ended `SIGNOFF PASS`, the partition with 29 checks and
+the top with 30 (setup +0.012 ns, hold +0.057 ns, 814,733 um2, 72.3 mW),
+and every project step passed: the hand-off, flat timing at both corners
+(`core_clk` skew 0.477 ns, insertion within the top 2.598 ns), layout and
+channels, scan shift, stop and restart at the partition pins, and the
+four-state check. `signoff run --release` on that build, at commit
+`833a614` (whose flow, RTL and bench are those of `13b8bf5`), gave
+`SIGNOFF PASS` for `mpla_chan` (30 checks) and for `mpla_top`
+(31 checks). No item is pending (there is no
+`signoff/pending` list). The figures below are r18's and its release run's
 unless another run is named.
 
-**The flow at the head of main does not yet close.** Two flow faults were
-found after release 1.0 and fixed: the top's placement varied from run to
-run (`d52feab`), and the ECO stage's clock correction judged its delay
-levels about 0.2 ns early (`c1b291b`). Rebuilt with both fixes (r17b, on
-`9c6b952`), both levels end `SIGNOFF PASS`, but the project's flat timing
-finds the `core_clk` skew across both levels at 0.507 ns, 7 ps over the
-0.5 ns limit (runs/r17_repeatable_placement). Release 1.0 stays on r16's
-build and flow.
+Release 1.0 was first declared on r16 (commit `ce7644a`). Two flow faults
+found after it were fixed (placement that varied from run to run, and the
+clock correction's estimate), and the rebuild r17b then missed the
+`core_clk` skew by 7 ps. The clock correction now has finer delay levels
+and judges a group's present level correctly (`5a9cbe4`, `13b8bf5`), and
+r18 is the first clean build of the head's flow that closes
+(runs/r18_clean_signoff). Release 1.0 now stands on r18.
 
 **RTL changes since the freeze at `8161a64`.** One, in commit `32a0e7a`:
 `u_readout` drives each partition's `rd_rec_ready` from a registered copy
@@ -45,8 +44,8 @@ T1), and the bench figures are the same.
 
 ## Targets and measured results
 
-"Bench" rows come from `signoff run --release` on r16's build at commit
-`3a35de6`, whose bench, coverage, mutant and gate-level runs were part of
+"Bench" rows come from `signoff run --release` on r18's build at commit
+`833a614`, whose bench, coverage, mutant and gate-level runs were part of
 that sign-off. CI (`make ci`, 11 steps) passed through `.ci/run` on a clean
 clone of commit `cffa42b`, whose flow and RTL are those of r16. The 13
 steps that `make ci` has had since `039175b` passed in a run of `.ci/run`
@@ -64,24 +63,24 @@ with an empty home folder on a clean clone of `60b427c` (15 minutes).
 | Die area, partition | 1,557,000 um2 | 1,463,021 um2 (2,784.48 x 525.42 um) | sign-off |
 | Die area, top | 7,677,000 um2 | 7,552,400 um2 (3,462.72 x 2,181.06 um) | sign-off |
 | Utilization at floorplan, partition and top | 56% | 56.00%, 50.62% (53.50% placed) | flow logs |
-| Final density (scan, trees, repair, diodes; not a miss) | (report) | 65.12%, 61.21% | `make check-layout` |
+| Final density (scan, trees, repair, diodes; not a miss) | (report) | 65.12%, 61.05% | `make check-layout` |
 | Partition standard-cell area | (figure) | 247,666 um2 (265,254 um2 in r09) | sign-off, `make check-layout` |
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; `--release` `SIGNOFF PASS`, 30 checks | sign-off |
 | Partition setup, slow / hold, fast | >= 0 | +1.366 ns / +0.050 ns | sign-off |
 | Partition DRC, LVS, IR drop | 0, clean, 1.5% | 0, clean, 0.072% (VDD, 0.867 mV) | sign-off |
 | Partition clock skew and insertion, slow | 0.5 ns, 2.7 ns | ch_clk 0.350 / 2.172 ns, core_clk 0.309 / 1.790 ns | `make chan-clock-check` |
 | Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks; `--release` `SIGNOFF PASS`, 31 checks | sign-off |
-| Top setup, slow / hold, fast | >= 0 | +0.078 ns / +0.052 ns | sign-off |
-| Top DRC, LVS, IR drop | 0, clean, 1.5% | 0, clean, 0.168% (VSS, 2.01 mV) | sign-off |
-| Top power, workload, typical | (figure) | 72.4 mW (76.2 mW in r09) | sign-off |
+| Top setup, slow / hold, fast | >= 0 | +0.012 ns / +0.057 ns | sign-off |
+| Top DRC, LVS, IR drop | 0, clean, 1.5% | 0, clean, 0.181% (VSS, 2.17 mV) | sign-off |
+| Top power, workload, typical | (figure) | 72.3 mW (76.2 mW in r09) | sign-off |
 | Mutants, partition / top | 26 of 30 all, 14 of 20 control | 27 of 30, 15 of 20 / 27 of 30, 19 of 20 | sign-off `--release` |
 | Line and branch coverage | 90% | partition 99.7% lines, 98.2% branches; top 98.6%, 97.1% | sign-off `--release` |
 | Four-state reset check (Icarus) | no unknown control | pass | `make xcheck` |
-| Flat setup across both levels, slow | >= 0 | `core_clk` +0.078 ns, every clock met | `make check-flat-timing` |
+| Flat setup across both levels, slow | >= 0 | `core_clk` +0.012 ns, every clock met | `make check-flat-timing` |
 | Flat hold, recovery, removal, both corners | >= 0 | pass, hold +0.050 ns or more | `make check-flat-timing` |
-| Clock skew across both levels, slow (register and memory clock pins) | 0.5 ns | ch*_clk 0.332 ns, pclk 0.219 ns, core_clk 0.471 ns (0.607 ns in r09) | `make check-flat-timing` |
-| Clock insertion, top pin to channel flops, slow | 4.6 ns | 2.59 to 2.70 ns | `make check-flat-timing` |
-| Clock insertion within the top, slow | 2.7 ns | ch*_clk 2.46 to 2.48 ns, pclk 1.55 ns, core_clk 2.580 ns (2.710 ns in r09) | `make check-flat-timing` |
+| Clock skew across both levels, slow (register and memory clock pins) | 0.5 ns | ch*_clk 0.332 ns, pclk 0.261 ns, core_clk 0.477 ns (0.607 ns in r09, 0.507 ns in r17b) | `make check-flat-timing` |
+| Clock insertion, top pin to channel flops, slow | 4.6 ns | 2.59 to 2.61 ns | `make check-flat-timing` |
+| Clock insertion within the top, slow | 2.7 ns | ch*_clk 2.39 to 2.43 ns, pclk 1.51 ns, core_clk 2.598 ns (2.710 ns in r09) | `make check-flat-timing` |
 | Scan shift, every chain of both levels | every bit, length = registers | 2 partition chains, 6 top chains, each as long in cycles as in registers | `make check-scan` |
 | Plain channels, top | at most 25 um, wires and repeaters only | 22.68 um, 0 logic cells | `make check-layout` |
 | Hand-off constraints, both levels | stand alone, same slack | 12 files, each read back within 2 ps of the flow's slack | `make handoff` |
@@ -90,30 +89,30 @@ The bench used by sign-off places the stop and restart pin events from the
 channel controller's specified timing, since the sign-off command does not
 let its bench probe inside the design (its `design` check). `make
 check-stop-pins` runs a patched copy of that bench which probes each
-partition's `ch_clk` and `run` pins. In r16 it saw every one of 16 events
+partition's `ch_clk` and `run` pins. In r18 it saw every one of 16 events
 per run on the placed edge, on the RTL and on both levels' final netlists
 (from ones and from three random starts). Fit figures rest on the SRAMs'
 kit views, and SRAM timing is the kit's Liberty at each corner.
 
 ## Release 1.0
 
-Release 1.0 is the database of r16, built by `make signoff` from an empty
-build folder at commit `ce7644a`, and signed off with `signoff run
---release` at commit `3a35de6`, which changes only the bench: `SIGNOFF
-PASS` for `mpla_chan` (30 checks) and for `mpla_top` (31 checks, the record
-among them with 22 figures equal to those in `runs/signoff.csv`). No item
-is pending.
+Release 1.0 is the database of r18, built by `make signoff` from an empty
+build folder at commit `13b8bf5`, and signed off with `signoff run
+--release` at commit `833a614`, which changes only scripts that sign-off
+does not read: `SIGNOFF PASS` for `mpla_chan` (30 checks) and for
+`mpla_top` (31 checks, the record among them with 22 figures equal to
+those in `runs/signoff.csv`). No item is pending.
 
 ## Hand-off
 
-`make handoff`, run by `make signoff` in r16 on commit `ce7644a`, wrote
+`make handoff`, run by `make signoff` in r18 on commit `13b8bf5`, wrote
 under `build/handoff/mpla_chan` and `build/handoff/mpla_top`: the GDS (the
 top's with the partition's, the cells' and the SRAMs' layouts merged in),
 the LEF abstract, Liberty and SPEF for the slow, fast and typical corners,
 the final netlist, and stand-alone SDC for the modes `func` and `shift` at
 each corner. Each SDC was read back with the netlist, Liberty and SPEF
 alone and gave the flow's slack within 2 ps. doc/integration.rst gives what
-chip integration needs, with figures from r16.
+chip integration needs, with figures from r18.
 
 ## What is closed
 
@@ -126,7 +125,12 @@ chip integration needs, with figures from r16.
   group, memory clock pin and partition into it by the plan's delay levels,
   a partition by a delay cell ahead of its pin's own buffer (runs/r12,
   r13). r14 met both at 0.478 ns and 2.581 ns, with flat setup +0.068 ns,
-  and r16 at 0.471 ns and 2.580 ns, with flat setup +0.078 ns.
+  and r16 at 0.471 ns and 2.580 ns, with flat setup +0.078 ns. r17b, with
+  the placement made repeatable, missed the skew by 7 ps (0.507 ns), since
+  the lightest delay level added 0.25 ns at a partition pin and the stage
+  misjudged a partition's present level. With `sg13g2_buf_8` and
+  `sg13g2_buf_2` as finer levels and that fault fixed, r18 met both at
+  0.477 ns and 2.598 ns, with flat setup +0.012 ns (runs/r18).
   The skew now counts the memories' clock pins as sinks of the domain. The
   stage also takes out strings of single-load repair buffers on failing
   setup paths (49 buffers on one divider net in r11).
@@ -179,12 +183,16 @@ chip integration needs, with figures from r16.
   synthesized and on the final netlist of each level (from three random
   starts and from all ones), and `equiv` proves the final netlist equal to
   the synthesized one (every output, register next state, clock, reset and
-  macro input). Both passed at both levels in r09, r14 and r16. `gatesim` covers a reader
+  macro input). Both passed at both levels in r09, r14, r16 and r18. `gatesim` covers a reader
   fault only as far as the bench exercises it; no sign-off item proves the
   synthesized netlist equal to the RTL. The project's own reader comparison
   (`make check-frontends`, in CI) is not a sign-off item. It proves every
-  module of the partition and 14 of the top's 17 alike in both readers,
-  and leaves the solver unproven (below).
+  module of both levels alike in both readers, the whole top included. Each
+  array is mapped word by word on both sides, so that both readers name
+  each word by its index, and each equivalence is proven on its own cone
+  with the matched signals as cut points. `make check-frontends-fault`
+  shows it failing on an inverted condition in `apb_regs`, and an inverted
+  word of `rls_engine`'s `k_word` left exactly its 288 bits unproven.
 
 - Requests that meet: the run `test=review_cases,races,seed=3` now makes
   the three rows of the interface's table that no run made meet happen and
@@ -205,15 +213,6 @@ chip integration needs, with figures from r16.
 
 ## What is open
 
-- `core_clk` skew across both levels: 0.471 ns in r16 (the release), but
-  0.521 ns in r17 and 0.507 ns in r17b, the flow at the head of main
-  (limit 0.5 ns). The earliest sinks are a partition's registers (2.085 ns)
-  and the latest the top's (2.592 ns). The ECO stage cannot close the gap
-  with its levels: the lightest delay cell adds 0.25 ns at a partition pin,
-  and most late top register groups hang on the tree builder's nets, which
-  it can only make later. A finer step at the partition pins is not yet
-  built. The stage counts the partitions 0.07 ns later than their views
-  give, which matched flat timing within 10 ps in r16, r17 and r17b.
 - One control mutant of the top survives (19 of 20, limit 14):
   `rtl/top/stream_out.v` line 43, whose case match for the readout arm is
   inverted. It only changes which packet leaves first when packets of two
@@ -260,15 +259,15 @@ chip integration needs, with figures from r16.
   handles. Since `d52feab` they are ordered by name, and two runs of the
   place stage give the same database. The clock tree stage still differs
   between two runs from one placement in the orientation of 8 channel clock
-  delay buffers; that cause was not traced.
-- `make check-frontends` proves that Yosys's own reader and `read_slang`
-  elaborate every module of the partition and 14 of the top's modules
-  alike, each with the modules below it. `rls_engine`, `rls_solver` and
-  `mpla_top` itself are not proven. The two readers name the engine's array
-  registers differently (105 of 155 register wires), so the induction finds
-  no state to match and about a thousand equivalences stay unproven; run on
-  those modules, the script fails. `make check-frontends-fault` shows it
-  failing on one inverted condition in `apb_regs`.
+  delay buffers; that cause was not traced. In r17 and r18, built from
+  empty folders by the same flow up to the ECO stage, that stage read the
+  same clock arrivals on the routed top to the picosecond.
+- Margins of r18: the top's `core_clk` setup is +0.012 ns, and the
+  `core_clk` skew across both levels has 23 ps to spare. The clock
+  correction picks a delay level by clock arrivals alone and does not weigh
+  the slack of the paths that a delayed partition launches or captures.
+  The timing repair that follows it in the ECO stage met setup in both
+  rounds.
 - The scan check drives a chain's first bit an eighth of a period after its
   first register's active edge, while the top's shift constraints time
   `scan_in[0..3]` from the rising edge (design review row T7).
