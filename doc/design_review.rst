@@ -276,7 +276,11 @@ kept in the README.
        clock at 40 ns and one waveform, the traced length is the register
        count less the number of rising-to-falling steps, whatever edge a
        chain starts or ends on, so the new length test agrees with the
-       count of such registers.
+       count of such registers. That holds for a bit driven after the
+       falling edge. Driven inside the shift constraints' window after the
+       rising edge (row T7), the bit is taken by a chain's leading
+       falling-edge registers at that cycle's falling edge, so such a chain
+       shifts in one cycle fewer than it has registers.
      - none
      - None.
      - scan shift script on both levels; its test chains, of which one must
@@ -293,7 +297,13 @@ kept in the README.
      - Time those inputs from the falling edge in the shift constraints, or
        drive every chain after the rising edge and allow one cycle less for
        a chain that starts on a falling edge, keeping the count of
-       falling-edge registers behind rising-edge ones as the failure.
+       falling-edge registers behind rising-edge ones as the failure. The
+       second was taken. The scan shift script reads each scan port's
+       delays from its level's shift constraints, drives ``scan_in`` in the
+       middle of the input window after the rising edge and samples
+       ``scan_out`` in the middle of the output window before the next
+       rising edge. The former sample, 5 ns before that edge, also lay
+       outside the partition's 3.5 ns output window.
      - scan shift script; top-level sign-off timing in shift mode
    * - T8
      - R11 was checked against the kit. Both memories' views allow a turn

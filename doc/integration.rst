@@ -334,9 +334,14 @@ Chain             Clock        Contents                                      Reg
 ``mpla_top`` 5    ``pclk``     991 registers of the top                      991
 ================= ============ ============================================= =========
 
-No chain puts a falling-edge register behind a rising-edge one, so every
-chain shifts in as many cycles as it holds registers. ``make check-scan``
-traced the chains of both levels on their final netlists and shifted a
+No chain puts a falling-edge register behind a rising-edge one. A bit that
+you apply inside the shift constraints' window (0 to 8 ns after the rising
+edge at the top) is taken by the 49 falling-edge capture registers at the
+head of chains 0 to 3 at that cycle's falling edge. These four chains
+therefore shift in one cycle fewer than they hold registers (2,328 cycles),
+and chains 4 and 5 in as many cycles as they hold. ``make check-scan``
+traced the chains of both levels on r18's final netlists, drove and
+sampled each one in the middle of its ports' windows, and shifted a
 pattern 64 bits longer than each chain through it, and every chain returned
 every bit after that number of cycles.
 

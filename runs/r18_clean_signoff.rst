@@ -92,6 +92,15 @@ Partition pins delayed by the correction  none       none       ``u_chan2``,
 Project steps passed                      11 of 11   10 of 11   11 of 11
 ========================================= ========== ========== ==========
 
+After r18, the scan shift check was changed to drive and sample each chain
+inside the port windows of the shift constraints (design review row T7).
+Run again on r18's final netlists (``make check-scan`` with ``CHECKS_CHAN``
+and ``CHECKS_TOP`` set to r18's build), it passed on every chain::
+
+  PASS scan: chain 0 shifted 2348 bits through 2284 registers in 2283 cycles, every bit as shifted in
+  PASS scan: chain 0 shifted 2393 bits through 2329 registers in 2328 cycles, every bit as shifted in
+  PASS scan: chain 4 shifted 5088 bits through 5024 registers in 5024 cycles, every bit as shifted in
+
 The top's setup margin is now 12 ps. The correction does not weigh data
 slack when it picks a level; the ECO stage's timing repair after it met
 setup at +0.01 ns in both rounds.

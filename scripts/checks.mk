@@ -7,31 +7,35 @@ CHECKS_TOP ?= build/mpla_top
 
 .PHONY: check-scan check-scan-fault check-scan-order-fault area-breakdown check-flat-timing check-layout
 
+SCAN_CHECKS_OUT ?= build/checks
+
 # Shift a pattern through every chain of both levels' final netlists
 check-scan:
 	status=0; \
-	CHAN_NETLIST=$(CHECKS_CHAN)/6_final.v SCAN_THREADS=$(NUM_CORES) bash scripts/scan_shift.sh chan || status=1; \
-	CHAN_NETLIST=$(CHECKS_CHAN)/6_final.v TOP_NETLIST=$(CHECKS_TOP)/6_final.v SCAN_THREADS=$(NUM_CORES) \
-	  bash scripts/scan_shift.sh top || status=1; \
+	CHAN_NETLIST=$(CHECKS_CHAN)/6_final.v SCAN_OUT=$(SCAN_CHECKS_OUT)/scan_chan SCAN_THREADS=$(NUM_CORES) \
+	  bash scripts/scan_shift.sh chan || status=1; \
+	CHAN_NETLIST=$(CHECKS_CHAN)/6_final.v TOP_NETLIST=$(CHECKS_TOP)/6_final.v SCAN_OUT=$(SCAN_CHECKS_OUT)/scan_top \
+	  SCAN_THREADS=$(NUM_CORES) bash scripts/scan_shift.sh top || status=1; \
 	exit $$status
 
 # Expect one flipped bit of the partition's core_clk chain to fail the check
 # on exactly that bit
 check-scan-fault:
-	mkdir -p build/checks
-	CHAN_NETLIST=$(CHECKS_CHAN)/6_final.v SCAN_OUT=build/checks/scan_fault \
-	  bash scripts/scan_shift.sh chan +flip_chain=1 +flip_bit=40 | tee build/checks/scan_fault.log || true
-	grep -q '^FAIL scan: chain 1, 1 of [0-9]* bits differ' build/checks/scan_fault.log
-	grep -q '^SCAN FAIL$$' build/checks/scan_fault.log
+	mkdir -p $(SCAN_CHECKS_OUT)
+	CHAN_NETLIST=$(CHECKS_CHAN)/6_final.v SCAN_OUT=$(SCAN_CHECKS_OUT)/scan_fault SCAN_THREADS=$(NUM_CORES) \
+	  bash scripts/scan_shift.sh chan +flip_chain=1 +flip_bit=40 | tee $(SCAN_CHECKS_OUT)/scan_fault.log || true
+	grep -q '^FAIL scan: chain 1, 1 of [0-9]* bits differ' $(SCAN_CHECKS_OUT)/scan_fault.log
+	grep -q '^SCAN FAIL$$' $(SCAN_CHECKS_OUT)/scan_fault.log
 
 # Expect the test chains to fail the check on the chain that puts a
 # falling-edge register behind a rising-edge one, and only there
 check-scan-order-fault:
-	mkdir -p build/checks
-	SCAN_OUT=build/checks/scan_order bash scripts/scan_shift.sh order | tee build/checks/scan_order.log || true
-	grep -q '^FAIL scan: chain 0 shifts 3 registers in 2 cycles, with 1 falling-edge' build/checks/scan_order.log
-	! grep -q '^FAIL scan: chain 1' build/checks/scan_order.log
-	grep -q '^SCAN FAIL$$' build/checks/scan_order.log
+	mkdir -p $(SCAN_CHECKS_OUT)
+	SCAN_OUT=$(SCAN_CHECKS_OUT)/scan_order SCAN_THREADS=$(NUM_CORES) bash scripts/scan_shift.sh order \
+	  | tee $(SCAN_CHECKS_OUT)/scan_order.log || true
+	grep -q '^FAIL scan: chain 0 shifts 3 registers in 2 cycles, with 1 falling-edge' $(SCAN_CHECKS_OUT)/scan_order.log
+	! grep -q '^FAIL scan: chain 1' $(SCAN_CHECKS_OUT)/scan_order.log
+	grep -q '^SCAN FAIL$$' $(SCAN_CHECKS_OUT)/scan_order.log
 
 # Break the partition's cell area down by kind at each stage
 area-breakdown:

@@ -12,16 +12,20 @@ case $level in
     design=mpla_chan
     sdc=${SCAN_SDC:-flow/chan/mpla_chan_shift.sdc}
     sources=("$chan_netlist")
+    timed=1
     ;;
   top)
     design=mpla_top
     sdc=${SCAN_SDC:-flow/top/mpla_top_shift.sdc}
     sources=("$chan_netlist" "$top_netlist")
+    timed=1
     ;;
   order)
     design=scan_order
     sdc=${SCAN_SDC:-tests/scan_order/scan_order.sdc}
     sources=(tests/scan_order/scan_order.v)
+    # The test chains' constraints time no port, so they shift on default times
+    timed=0
     ;;
   *)
     echo "usage: $0 chan|top|order" >&2
@@ -60,7 +64,7 @@ echo "scan: $design from ${sources[*]}, shift clocks from $sdc"
 
 # Trace the chains in the netlist
 traced=0
-SCAN_OUT=$out SCAN_DESIGN=$design SCAN_SDC=$sdc SCAN_MARGIN=$margin SCAN_NETLISTS="${netlists[*]}" \
+SCAN_OUT=$out SCAN_DESIGN=$design SCAN_SDC=$sdc SCAN_MARGIN=$margin SCAN_NETLISTS="${netlists[*]}" SCAN_TIMED=$timed \
 SCAN_HIGH="${SCAN_HIGH:-scan_en test_mode *rst_n presetn}" \
   sta -no_init -no_splash -exit scripts/scan_shift/chains.tcl > "$out/chains.log" 2>&1 || traced=1
 grep -v '^Warning' "$out/chains.log"

@@ -34,6 +34,46 @@ foreach clock [all_clocks] {
   dict set clocks $name [list [get_full_name [lindex $sources 0]] $period $rise $fall]
 }
 
+# Read the scan ports' delays back from the constraints, as the tool holds them
+set port_delays [dict create]
+write_sdc -no_timestamp $out/shift.sdc
+set constraints [open $out/shift.sdc]
+foreach line [split [read $constraints] \n] {
+  if {![regexp {^set_(?:input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\](.*)\[get_ports \{(.*)\}\]$} \
+          $line -> value clock options ports]} continue
+  set edge [expr {[string match *-clock_fall* $options] ? 3 : 2}]
+  set bounds [lmap bound {min max} { expr {[string match "*-$bound *" $options] ? $bound : [continue]} }]
+  if {![llength $bounds]} {
+    set bounds {min max}
+  }
+  foreach port $ports {
+    if {![string match scan_* $port]} continue
+    foreach bound $bounds {
+      dict lappend port_delays $port [list $clock $edge $bound $value]
+    }
+  }
+}
+close $constraints
+
+# Return a scan port's window as clock, edge, earliest and latest delay
+proc port_window {port} {
+  if {![dict exists $::port_delays $port]} {
+    return {}
+  }
+  set delays [dict get $::port_delays $port]
+  set references [lsort -unique [lmap delay $delays { lrange $delay 0 1 }]]
+  if {[llength $references] != 1} {
+    return {}
+  }
+  set earliest [lmap delay $delays { expr {[lindex $delay 2] eq "min" ? [lindex $delay 3] : [continue]} }]
+  set latest [lmap delay $delays { expr {[lindex $delay 2] eq "max" ? [lindex $delay 3] : [continue]} }]
+  if {![llength $earliest] || ![llength $latest]} {
+    return {}
+  }
+  return [list {*}[lindex $references 0] [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest]]
+}
+set timed $::env(SCAN_TIMED)
+
 # Note each register's clock and active edge
 set register_clock [dict create]
 dict for {name clock} $clocks {
@@ -165,10 +205,7 @@ foreach in_port $scan_inputs {
     continue
   }
 
-  # Time one bit through the chain. It is driven an eighth of a period after
-  # the first register's active edge, so that a chain that starts on the
-  # falling edge takes its first bit at the next falling edge, and sampled
-  # an eighth before the last register's clock rises again.
+  # Check that every register has a shift clock of one period
   set first [lindex $registers 0]
   set last [lindex $registers end]
   set unclocked [lmap register $registers { expr {[dict exists $register_clock $register] ? [continue] : $register} }]
@@ -179,16 +216,46 @@ foreach in_port $scan_inputs {
   }
   set in_clock [lindex [dict get $register_clock $first] 0]
   set out_clock [lindex [dict get $register_clock $last] 0]
-  lassign [dict get $clocks $in_clock] in_source period in_rise
-  lassign [dict get $clocks $out_clock] out_source out_period out_rise
+  lassign [dict get $clocks $in_clock] in_source period in_rise in_fall
+  lassign [dict get $clocks $out_clock] out_source out_period out_rise out_fall
   set periods [lsort -unique [lmap register $registers { lindex [dict get $clocks [lindex [dict get $register_clock $register] 0]] 1 }]]
   if {[llength $periods] != 1} {
     puts "FAIL scan: chain $index mixes shift periods $periods"
     incr failed
     continue
   }
-  set drive [expr {[lindex [dict get $register_clock $first] 1] + $period / 8.0}]
-  set sample [expr {$out_rise + $period * 7.0 / 8.0}]
+
+  # Take the port windows, or a quarter period after the edge where no port is timed
+  set in_window [port_window $in_port]
+  set out_window [port_window $out_port]
+  if {$timed && ![llength $in_window]} {
+    puts "FAIL scan: chain $index has no input delay window on $in_port in the shift constraints"
+    incr failed
+    continue
+  }
+  if {$timed && ![llength $out_window]} {
+    puts "FAIL scan: chain $index has no output delay window on $out_port in the shift constraints"
+    incr failed
+    continue
+  }
+  if {![llength $in_window]} {
+    set in_window [list $in_clock 2 0.0 [expr {$period / 4.0}]]
+  }
+  if {![llength $out_window]} {
+    set out_window [list $out_clock 2 0.0 [expr {$period / 4.0}]]
+  }
+
+  # Drive each bit in the middle of its input window after the clock edge,
+  # and sample it in the middle of its output window before the next edge.
+  # Neither goes on the edge itself, where the simulation races.
+  lassign $in_window clock edge earliest latest
+  set drive [expr {[lindex [dict get $clocks $clock] $edge] + (max($earliest, 0.0) + $latest) / 2.0}]
+  lassign $out_window clock edge earliest latest
+  set sample [expr {[lindex [dict get $clocks $clock] $edge] + $period - (max($earliest, 0.0) + $latest) / 2.0}]
+  set drive_phase [expr {$drive - $in_rise - floor(($drive - $in_rise) / $period) * $period}]
+  set sample_phase [expr {$sample - $out_rise - floor(($sample - $out_rise) / $period) * $period}]
+
+  # Time one bit through the chain
   set time $drive
   set falling 0
   set shadows 0
@@ -208,13 +275,28 @@ foreach in_port $scan_inputs {
   set latency [expr {int(ceil(($time - $sample) / $period - 1e-6))}]
   set domains [lsort -unique [lmap register $registers { lindex [dict get $register_clock $register] 0 }]]
   puts "scan: chain $index from $in_port to $out_port: [llength $registers] registers on $domains,\
-    $falling on the falling edge, [expr {$parity ? "inverting" : "not inverting"}], $latency shift cycles"
-  # Every register must hold a bit of its own, so the chain shifts in as
-  # many cycles as it has registers. A falling-edge register behind a
-  # rising-edge one repeats its bit half a cycle later.
-  if {$shadows || $latency != [llength $registers]} {
+    $falling on the falling edge, [expr {$parity ? "inverting" : "not inverting"}], $latency shift cycles,\
+    driven [format %.2f $drive_phase] ns and sampled [format %.2f $sample_phase] ns after the rising edge"
+
+  # Check that the latency rule below applies
+  if {$drive_phase <= 0.0 || $drive_phase >= $in_fall - $in_rise} {
+    puts "FAIL scan: chain $index is driven [format %.2f $drive_phase] ns after $in_clock rises, not between its rising and falling edges"
+    incr failed
+  }
+  if {$sample_phase <= $out_fall - $out_rise} {
+    puts "FAIL scan: chain $index is sampled [format %.2f $sample_phase] ns after $out_clock rises, not between its falling and next rising edges"
+    incr failed
+  }
+
+  # Every register must hold a bit of its own, since a falling-edge register
+  # behind a rising-edge one repeats its bit half a cycle later. A bit driven
+  # before the falling edge is taken by a leading falling-edge register at
+  # that edge rather than the next rising one, so such a chain shifts in one
+  # cycle fewer than it has registers.
+  set expected [expr {[llength $registers] - ([lindex [dict get $register_clock $first] 1] != $in_rise)}]
+  if {$shadows || $latency != $expected} {
     puts "FAIL scan: chain $index shifts [llength $registers] registers in $latency cycles, with $shadows\
-      falling-edge registers behind a rising-edge one that hold no bit of their own"
+      falling-edge registers behind a rising-edge one that hold no bit of their own ($expected cycles expected)"
     incr failed
   }
   lappend chains [list $index [llength $registers] $latency $parity $in_source $out_source $drive $sample $period $first $last]

@@ -81,7 +81,7 @@ with an empty home folder on a clean clone of `60b427c` (15 minutes).
 | Clock skew across both levels, slow (register and memory clock pins) | 0.5 ns | ch*_clk 0.332 ns, pclk 0.261 ns, core_clk 0.477 ns (0.607 ns in r09, 0.507 ns in r17b) | `make check-flat-timing` |
 | Clock insertion, top pin to channel flops, slow | 4.6 ns | 2.59 to 2.61 ns | `make check-flat-timing` |
 | Clock insertion within the top, slow | 2.7 ns | ch*_clk 2.39 to 2.43 ns, pclk 1.51 ns, core_clk 2.598 ns (2.710 ns in r09) | `make check-flat-timing` |
-| Scan shift, every chain of both levels | every bit, length = registers | 2 partition chains, 6 top chains, each as long in cycles as in registers | `make check-scan` |
+| Scan shift, every chain of both levels | every bit, length = registers (one less for a chain that starts on a falling edge) | 2 partition chains, 6 top chains, each as long in cycles as expected, driven and sampled inside the shift constraints' port windows | `make check-scan` |
 | Plain channels, top | at most 25 um, wires and repeaters only | 22.68 um, 0 logic cells | `make check-layout` |
 | Hand-off constraints, both levels | stand alone, same slack | 12 files, each read back within 2 ps of the flow's slack | `make handoff` |
 
@@ -162,9 +162,22 @@ chip integration needs, with figures from r18.
   and `make check-layout` passes on the placed and final databases. The ECO
   stage no longer moves cells or trims the clock tree.
 - Scan order: no chain puts a falling-edge register behind a rising-edge
-  one, and the shift check now requires every chain's length in cycles to
-  equal its register count (`make check-scan-order-fault` shows it failing
+  one, and the shift check requires every chain's length in cycles to
+  equal its register count, less one for a chain whose first register
+  takes the falling edge (`make check-scan-order-fault` shows it failing
   on a bad order).
+- Scan timing of the shift check (design review row T7): it drives each
+  `scan_in` and samples each `scan_out` in the middle of the port's window
+  in its level's shift constraints (1.75 ns and 38.25 ns after the rising
+  edge at the partition, 4.0 ns and 36.0 ns at the top). It used to drive a
+  chain that starts on a falling edge 25 ns after the rising edge, outside
+  the top's 0 to 8 ns window, and to sample 5 ns before the next rising
+  edge, outside the partition's 3.5 ns output window. Driven as the
+  constraints time it, the bit is taken by the partition's falling-edge
+  capture registers at the same cycle's falling edge, so those chains shift
+  in one cycle fewer than they hold registers. On r18's final netlists
+  every chain of both levels passes the new check, and it fails when
+  driven after the falling edge.
 - Mutant survivors: the inverted clock pin at channel 0's clock gate is now
   caught by `stop_restart`. The other three cannot be seen at the ports.
   The fit-cycle counter's extra increment at the last coefficient write
@@ -268,9 +281,6 @@ chip integration needs, with figures from r18.
   the slack of the paths that a delayed partition launches or captures.
   The timing repair that follows it in the ECO stage met setup in both
   rounds.
-- The scan check drives a chain's first bit an eighth of a period after its
-  first register's active edge, while the top's shift constraints time
-  `scan_in[0..3]` from the rising edge (design review row T7).
 - The top was 3.3 times the specification's 15,000-cell estimate at
   `NUM_MULT` = 2, and synthesizes to 37,983 cells at `NUM_MULT` = 1. The
   locked `cells` figures are now 18,000 for the partition (twice its size
