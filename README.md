@@ -46,10 +46,9 @@ T1), and the bench figures are the same.
 
 "Bench" rows come from `signoff run --release` on r18's build at commit
 `833a614`, whose bench, coverage, mutant and gate-level runs were part of
-that sign-off. CI (`make ci`, 11 steps) passed through `.ci/run` on a clean
-clone of commit `cffa42b`, whose flow and RTL are those of r16. The 13
-steps that `make ci` has had since `039175b` passed in a run of `.ci/run`
-with an empty home folder on a clean clone of `60b427c` (15 minutes).
+that sign-off. CI (`make ci`, 13 steps) passed through `.ci/run` with an
+empty home folder on clean clones of commits `833a614` (22 minutes) and
+`b6eace5` (19 minutes).
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
