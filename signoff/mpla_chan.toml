@@ -84,7 +84,7 @@ reason = "scan registers replace the registers at the floorplan, and the chains 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_control.ch_link", "u_control.refused_toggle", "u_control.taken_toggle", "u_control.write_pointer", "u_control.write_count[4]", "u_reader.command_toggle", "u_reader.read_pointer", "u_reader.release_delay[3]"]
-reason = "link flags and the answer and command toggles pass two stages, the Gray pointers four, on the receiving clock; write_count[4] is the Gray pointer's top bit, merged by synthesis with the binary count's"
+reason = "on the receiving clock, link flags pass two stages, the command toggle three, the answer toggles and the Gray pointers four, so that a toggle or pointer cleared by its own side's reset arrives after the link has fallen; write_count[4] is the Gray pointer's top bit, merged by synthesis with the binary count's"
 
 [[crossing]]
 scheme = "qualified"
@@ -96,7 +96,7 @@ reason = "a FIFO word is read only after the Gray write pointer that follows it 
 scheme = "qualified"
 from = ["u_reader.command_phase", "u_reader.command_all"]
 to = ["u_control.issue_phase", "u_control.final_phase"]
-reason = "the command fields are held with the command toggle and taken only after the toggle has passed u_control.u_command_sync"
+reason = "the command fields have no reset, are held with the command toggle and are taken only after the toggle has passed u_control.u_command_sync"
 
 # Timebase settings
 [[crossing]]

@@ -89,7 +89,7 @@ reason = "pattern FIFO words, read only once the synchronized write pointer show
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.payload_q", "u_bridge.answer_data_q", "u_bridge.answer_error_q"]
-reason = "register bridge request and answer, held until the toggle that announces them has passed a synchronizer"
+reason = "register bridge request and answer, which have no reset and are held until the toggle that announces them has passed a synchronizer"
 
 [[crossing]]
 scheme = "static"

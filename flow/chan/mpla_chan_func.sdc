@@ -99,13 +99,15 @@ set records [get_cells {u_control/fifo_words*}]
 set_max_delay 8.0 -ignore_clock_latency -from $records -to [get_clocks core_clk]
 set_false_path -hold -from $records -to [get_clocks core_clk]
 
-# Readout crossing, core to channel, bounded below one ch_clk period
+# Readout crossing, core to channel. The Gray read pointer can change at
+# every core_clk edge, so its bits too are bounded below the shorter of the
+# two periods, one core_clk period.
 set ch_synchronizers [get_pins {u_control/u_*_sync/sync_q*/D}]
-set_max_delay 9.0 -ignore_clock_latency -from [get_clocks core_clk] -to $ch_synchronizers
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to $ch_synchronizers
 set_false_path -hold -from [get_clocks core_clk] -to $ch_synchronizers
 
 # The command fields are read only after their toggle has passed the
 # synchronizer, so they need only the same bound.
 set command_fields [get_cells {u_reader/command_phase* u_reader/command_all*}]
-set_max_delay 9.0 -ignore_clock_latency -from $command_fields -to [get_clocks ch_clk]
+set_max_delay 8.0 -ignore_clock_latency -from $command_fields -to [get_clocks ch_clk]
 set_false_path -hold -from $command_fields -to [get_clocks ch_clk]

@@ -101,7 +101,10 @@ module mpla_chan_control (
     .q     (core_link_sync)
   );
 
-  mpla_sync #(.WIDTH(1), .STAGES(2)) u_command_sync (
+  // The command toggle passes one stage more than the link flag, and a command
+  // counts only while that flag is seen up, so that a toggle that the core
+  // half's reset clears is never taken for a command.
+  mpla_sync #(.WIDTH(1), .STAGES(3)) u_command_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (command_toggle),
@@ -140,7 +143,7 @@ module mpla_chan_control (
   // Answer a new readout command.
   // A command seen in the cycle in which run or clear first arrives is taken,
   // and the run or clear waits until the records have left.
-  assign command_new = ch_link & (command_toggle_sync != command_seen);
+  assign command_new = ch_link & core_link_sync & (command_toggle_sync != command_seen);
   assign accept = command_new & readout_allowed & ~readout_busy;
   assign refuse = command_new & ~accept;
 

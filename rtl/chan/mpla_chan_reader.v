@@ -69,7 +69,9 @@ module mpla_chan_reader (
     .q     (ch_link_sync)
   );
 
-  mpla_sync #(.WIDTH(2), .STAGES(2)) u_answer_sync (
+  // The answer toggles pass two stages more than the link flag, so that a
+  // toggle that the channel's reset clears arrives after the link has fallen.
+  mpla_sync #(.WIDTH(2), .STAGES(4)) u_answer_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     ({refused_toggle, taken_toggle}),
@@ -111,11 +113,18 @@ module mpla_chan_reader (
   assign taken_new = answer_sync[0] ^ taken_seen;
   assign refused_new = answer_sync[1] ^ refused_seen;
 
+  // The channel half takes the command fields when the command toggle reaches
+  // it, which can be after rst_n has fallen, so the fields have no reset.
+  always @(posedge clk) begin
+    if (link_up & command_issue) begin
+      command_phase <= rd_cmd_phase;
+      command_all <= rd_cmd_all;
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_toggle <= 1'b0;
-      command_phase <= 3'd0;
-      command_all <= 1'b0;
       command_open <= 1'b0;
       taken_seen <= 1'b0;
       refused_seen <= 1'b0;
@@ -135,8 +144,6 @@ module mpla_chan_reader (
       rd_cmd_refused <= refused_new;
       if (command_issue) begin
         command_toggle <= ~command_toggle;
-        command_phase <= rd_cmd_phase;
-        command_all <= rd_cmd_all;
         command_open <= 1'b1;
       end else if (taken_new | refused_new) begin
         command_open <= 1'b0;

@@ -105,16 +105,20 @@ module apb_core_bridge (
   assign fail = (req || waiting_q) && !pclk_up && core_down;
   assign answered = answer_seen == request_toggle_q;
 
+  // The core side decodes the payload when the request toggle reaches it, so
+  // the payload has no reset: presetn must not change it under that decode.
+  always @(posedge pclk) begin
+    if (req) begin
+      payload_q <= {req_code, req_channel, req_data};
+    end
+  end
+
   always @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       request_toggle_q <= 1'b0;
-      payload_q <= 19'd0;
       pending_q <= 1'b0;
       waiting_q <= 1'b0;
     end else begin
-      if (req) begin
-        payload_q <= {req_code, req_channel, req_data};
-      end
       if (send) begin
         request_toggle_q <= !request_toggle_q;
         pending_q <= 1'b1;
@@ -197,12 +201,20 @@ module apb_core_bridge (
     endcase
   end
 
+  // The register side takes the answer when the answer toggle reaches it,
+  // which can be after core_rst_n has fallen, so the answer has no reset: it
+  // holds the core side's own answer to the request until the next one.
+  always @(posedge core_clk) begin
+    if (new_request) begin
+      answer_error_q <= !accept;
+      answer_data_q <= accept ? answer : 32'd0;
+    end
+  end
+
   // answer and start the job
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       answer_toggle_q <= 1'b0;
-      answer_error_q <= 1'b0;
-      answer_data_q <= 32'd0;
       predict_start_q <= 1'b0;
       job_start_q <= 1'b0;
       job_fit_q <= 1'b0;
@@ -215,8 +227,6 @@ module apb_core_bridge (
         answer_toggle_q <= 1'b0;
       end else if (new_request) begin
         answer_toggle_q <= request_seen;
-        answer_error_q <= !accept;
-        answer_data_q <= accept ? answer : 32'd0;
         predict_start_q <= accept && code == PRED_CTRL;
         job_start_q <= accept && (code == CH_READ || code == CH_FIT);
         job_fit_q <= code == CH_FIT;
