@@ -99,7 +99,9 @@
    "+test=fits",
    "+test=lanes",
    "+test=review_cases,races +seed=3",
-   "+test=resets_core +seed=4"
+   "+test=resets_core +seed=4",
+   "+test=bridge_core_reset",
+   "+test=bridge_presetn"
   ],
   "timescale": "1ns/1ps"
  },

@@ -412,6 +412,7 @@ module mpla_tb;
 `include "mpla_tb_tasks.svh"
 `include "mpla_tb_tests.svh"
 `include "mpla_tb_races.svh"
+`include "mpla_tb_bridge.svh"
 
   endclass
 
@@ -492,6 +493,8 @@ module mpla_tb;
         "fits": bench.test_fits();
         "lanes": bench.test_lanes();
         "races": bench.test_races();
+        "bridge_core_reset": bench.test_bridge_core_reset();
+        "bridge_presetn": bench.test_bridge_presetn();
         default: fail($sformatf("unknown test %s", tests[t]));
       endcase
     end
