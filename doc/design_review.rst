@@ -166,11 +166,15 @@ kept in the README.
      - serious
      - Neither half of a crossing is reset asynchronously by the other
        domain's reset. It sees its peer's link flag fall through a
-       synchronizer and clears itself on its own clock. Pointers cross
-       through four stages and the link flag through two, so the link falls
-       first.
-     - ``resets_core``, ``resets_presetn``, ``resets_both``; crossing check of
-       sign-off
+       synchronizer and clears itself on its own clock. The link flag crosses
+       through two stages, pointers and toggles through four (the partition's
+       command toggle through three, counted only while the link is seen
+       up), so the link falls first. What the other domain takes after a
+       toggle or pointer (the bridge's payload and answer, the partition's
+       command fields and records, the pattern words) has no reset, so a reset
+       never changes a value in the middle of its crossing.
+     - ``resets_core``, ``resets_presetn``, ``resets_both``,
+       ``bridge_core_reset``, ``bridge_presetn``; crossing check of sign-off
    * - S6
      - ``core_rst_n`` alone reset only the read side of the pattern FIFO, so
        five used pattern words were played again.

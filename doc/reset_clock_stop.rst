@@ -71,14 +71,22 @@ synchronizer. The core half raises its flag four cycles after its reset and
 clears itself while either flag is low. The channel half clears itself while
 its own flag is low and raises it four or more cycles after its reset, once
 it sees the core flag high, the core side's read pointer and toggle cleared
-and no read left in flight. The Gray pointers cross through four stages, so a
-half sees its peer go down before it can see a pointer move back to zero.
+and no read left in flight. The Gray pointers and the answer toggles cross
+through four stages, and the command toggle through three and only while the
+core flag is seen high, so a half sees its peer go down before it can see a
+pointer move back to zero or a toggle cleared. The records and the command
+fields have no reset. They are held from the toggle or pointer that announces
+them until the next one, so a reset never changes a value that the other half
+is taking.
 ``rd_up`` is high only when both halves are up, and the ``readout`` unit ends
 an open packet as aborted when it falls.
 
 The pattern FIFO and the register bridge between ``pclk`` and ``core_clk``
 use a stricter link, in which a side raises its flag four cycles after its
-peer has acknowledged seeing it down.
+peer has acknowledged seeing it down. Their pointers and toggles cross
+through four stages. The pattern words, the bridge's request payload and its
+answer have no reset, so a request or an answer that is crossing when either
+reset falls arrives as it was sent.
 
 Timing at integration
 ---------------------
