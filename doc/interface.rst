@@ -85,26 +85,32 @@ itself synchronously, on its own clock.
 What a reset of one domain alone does:
 
 * ``presetn`` alone. APB reads and writes wait (``apb_pready`` low) until the
-  internal reset is released, two ``pclk`` cycles after ``presetn`` rises.
-  Registers return to their reset values, every channel is commanded to stop
-  and its bins are cleared. A readout or fit of a channel that is reset in the
-  middle is dropped (see the aborted packets under `Result stream`_). Pattern
-  words queued for the predictor are discarded. A prediction that is still
-  waiting for its words is dropped. A prediction that has started runs to its
-  end.
+  internal reset is released, two ``pclk`` cycles after ``presetn`` rises. A
+  core-side write that ``presetn`` cuts off in its access phase may still be
+  carried out and give its packet. Registers return to their reset values,
+  every channel is commanded to stop and its bins are cleared. A readout or
+  fit of a channel that is reset in the middle is dropped (see the aborted
+  packets under `Result stream`_). Pattern words queued for the predictor are
+  discarded. A prediction that is still waiting for its words is dropped. A
+  prediction that has started runs to its end. ``PRED_STAT[5]`` rises nine
+  ``pclk`` cycles after ``presetn`` rises, or, if a prediction had started,
+  only after that prediction has taken its last pattern word, which has no
+  bound while the stream stalls.
 * ``core_rst_n`` alone. The result stream stops at once and ``res_tvalid`` is
   low until the reset is released. A packet being sent is cut short, so the
   receiver must be reset together with the core side. Fits are aborted and
-  every coefficient valid flag is cleared. APB accesses to core-side
-  registers complete with ``apb_pslverr`` high while the core side is in reset
-  or has not reported up again. After ``presetn`` alone, an access to a
+  every coefficient valid flag is cleared. APB accesses to core-side registers
+  complete with ``apb_pslverr`` high while the core side is in reset or has
+  not reported up again. An access that completes within three ``pclk`` cycles
+  after ``core_rst_n`` falls can still carry the answer that the core side
+  gave before the reset. A ``CH_READ``, ``CH_FIT`` or ``PRED_CTRL`` that it
+  accepted is dropped with the reset. After ``presetn`` alone, an access to a
   core-side register waits (``apb_pready`` low) until the bridge's link is up
   again, and then completes normally. Queued pattern words are discarded. A
   ``PRED_DATA`` write in the two or three ``pclk`` cycles after ``core_rst_n``
   falls can still complete without error, because the reset reaches the
   ``pclk`` side through a synchronizer, and its word is then discarded with
-  the queue. The
-  channels keep accumulating and keep their bins.
+  the queue. The channels keep accumulating and keep their bins.
 
 Channel states and commands
 ---------------------------
@@ -126,6 +132,9 @@ HOLD           2      From run: lower ``run`` and drain. From stopped: start
 (reserved)     3      Write refused with ``apb_pslverr``.
 ============== ====== ========================================================
 
+A command equal to the present state changes only the count of ``CH_CMD``
+writes.
+
 After every rise of ``run``, from hold as well as from stopped, the channel
 takes beats but accumulates nothing until the first beat with ``chN_mark``
 high. That beat and the ones after it are accumulated.
@@ -138,17 +147,23 @@ If a readout command reaches the partition in the same cycle as ``run`` or
 ``run`` or ``clear``. It refuses readout commands while ``run`` or ``clear`` is
 high or pending.
 
-Latency. A stop takes effect within 5 channel cycles of ``run`` falling at the
-partition pins, counted to the last accepted beat. A restart from stopped
-takes its first beat within 7 cycles of the first gated clock edge at the
-partition pins. The controller adds its own fixed delay in front of both: a
-command written over APB reaches the controller's state machine 3 or 4
-``chN_clk`` edges after the APB write completes, and the controller drives
-``run`` low one edge after that (stop), or enables the clock gate so that the
-first gated edge is the next edge (restart). Measured from the first
-``chN_clk`` rising edge after the APB write completes, the last accepted beat
-of a stop is therefore within 5 + 5 = 10 edges, and the first accepted beat of
-a restart within 5 + 7 = 12 edges.
+Latency. Beat k changes after rising edge k of ``chN_clk``, is sampled at the
+falling edge that follows it and is taken at edge k + 1. A latency counts
+edges up to the one that takes the beat. A stop takes effect within 5 channel
+cycles of ``run`` falling at the partition pins, counted to the last accepted
+beat. A restart from stopped takes its first beat within 7 cycles of the first
+gated clock edge at the partition pins. The controller adds its own fixed
+delay in front of both: a command written over APB reaches the controller's
+state machine 3 or 4 ``chN_clk`` edges after the APB write completes, and the
+controller drives ``run`` low one edge after that (stop), or enables the clock
+gate so that the first gated edge is the next edge (restart). Counting the
+first ``chN_clk`` rising edge after the APB write completes as edge 1, the
+last accepted beat of a stop is therefore taken within 5 + 5 = 10 edges, and
+the first accepted beat of a restart within 5 + 7 = 12 edges. A HOLD from run
+lowers ``run`` as a stop does, so its last accepted beat is also taken within
+10 edges. A RUN from hold raises ``run`` one edge after the command reaches
+the state machine, and its first accepted beat is taken within 12 edges, as
+for a restart.
 
 Timebase and bins
 -----------------
@@ -194,21 +209,27 @@ Address      Name        Access Reset      Fields
 ============ =========== ====== ========== =============================================
 0x000        ID          RO     0x504C4101 Identification
 0x004        CORE_STAT   RO     0          [0] solver busy, [1] last fit aborted,
-             (core)                        [2] predictor busy, [3] readout busy,
+             (core)                        [2] predictor busy, from an accepted
+                                           ``PRED_CTRL`` until its last value has
+                                           left for the stream port, waiting for
+                                           pattern words included, [3] readout busy,
                                            [4] a packet was aborted since the last read
                                            (cleared by the read)
 0x008        FIT_VALID   RO     0          Bit 8c+p: coefficient set of channel c,
              (core)                        phase p is valid
 0x00C        FIT_CYCLES  RO     0          core_clk cycles of the last completed fit,
              (core)                        from its first record to its last
-                                           coefficient write
+                                           coefficient write. The new value is
+                                           taken at that write, which can come
+                                           before the fit packet has left.
 0x010        PRED_CTRL   WO     -          [1:0] channel, [4:2] phase, [13:5] length
              (core)                        minus one (1 to 512 pattern bits)
 0x014        PRED_DATA   WO     -          32 pattern bits, bit 0 first
 0x018        PRED_STAT   RO     0          [4:0] words queued in the pattern FIFO
+                                           as the ``pclk`` side counts them
                                            (0 to 16), [5] FIFO up
 0x100+32N    CH_CMD      RW     0          [1:0] command (STOP 0, RUN 1, HOLD 2)
-0x104+32N    CH_STATUS   RO     0          [1:0] state reported by the controller
+0x104+32N    CH_STATUS   RO     3          [1:0] state reported by the controller
                                            (0 stopped, 1 run, 2 hold, 3 in transition),
                                            [3:2] the command that the controller last
                                            accepted, [4] saturation flag,
@@ -243,7 +264,9 @@ no effect.
 * ``PRED_CTRL`` is refused if the coefficient set of that channel and phase is
   not valid, or the predictor or the solver is busy, or a fit job is open, or
   the core side is in reset.
-* ``PRED_DATA`` is refused if the pattern FIFO holds 16 words or is not up.
+* ``PRED_DATA`` is refused while the count in ``PRED_STAT[4:0]`` is 16 or the
+  pattern FIFO is not up. A word that the predictor takes leaves that count
+  only after the read pointer has crossed to ``pclk`` (four ``pclk`` stages).
 * ``CH_CMD`` with code 3.
 
 Result stream
@@ -252,9 +275,11 @@ Result stream
 ``res_*`` is a valid/ready stream: a word moves in a ``core_clk`` cycle in
 which ``res_tvalid`` and ``res_tready`` are both high. Once ``res_tvalid`` is
 high it stays high, with the same data, until the word moves. Every accepted
-``CH_READ``, ``CH_FIT`` and ``PRED_CTRL`` gives exactly one packet: a header
-word followed by the payload. ``res_tlast`` is high on the last word, which is
-the header when the length is zero.
+``CH_READ``, ``CH_FIT`` and ``PRED_CTRL`` gives exactly one packet, a header
+word followed by the payload, unless ``core_rst_n`` falls before the packet
+has been sent. ``res_tlast`` is high on the last word, which is the header
+when the length is zero. The header can leave before the APB access that
+asked for it has completed.
 
 Header word:
 
@@ -277,8 +302,8 @@ request that failed.
 Readout payload: two words per bin, in phase-major order (phase p, then n
 from 0 to 126; an all-phase readout gives phases 0 to 7, 2032 words).
 
-* word 0: [30:24] bin number n, [23:0] merged sum.
-* word 1: [14:12] phase p, [11:0] merged count.
+* word 0: [30:24] bin number n, [23:0] merged sum. All other bits are zero.
+* word 1: [14:12] phase p, [11:0] merged count. All other bits are zero.
 
 Fit payload: nine words, the coefficients w0 to w8 as signed Q16.16 numbers
 (see `Fit`_). Prediction payload: one signed Q16.16 value per pattern bit.
@@ -290,7 +315,8 @@ packet at its stated length. If the channel is reset before that, or the
 partition refuses the command, the header is sent with the error bit and
 length zero. A fit that is aborted (its channel reset or its readout refused)
 sends a type 2 header with the error bit and length zero, sets the "last fit
-aborted" bit and leaves the valid flag clear. ``CORE_STAT[4]`` records an
+aborted" bit and leaves the valid flag clear. A channel reset aborts a fit
+only while the fit reads its records. ``CORE_STAT[4]`` records an
 aborted packet, including a prediction that was dropped while it waited for
 its pattern words.
 
@@ -308,7 +334,10 @@ Readout unit        ``CH_READ`` or ``CH_FIT``      Refused. The unit takes one j
                     while a readout is sent or a   whatever the channel. It is free again once
                     fit reads its records          its last word has left for the stream port,
                                                    which can still hold up to two words of the
-                                                   packet.
+                                                   packet. A fit holds it for about 22
+                                                   ``core_clk`` cycles per non-empty bin and
+                                                   one per empty bin, 2,800 cycles for a full
+                                                   phase.
 Solver              ``CH_FIT`` while the solver    Refused. A ``CH_READ`` is accepted once the
                     computes or sends a fit        fit has read all its records, and its
                                                    packet and the fit packet leave in either

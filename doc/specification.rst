@@ -41,12 +41,12 @@ Channel data flow
 A beat of four samples is taken every ``ch_clk`` cycle with no backpressure.
 
 1. The sample bus and marker are captured on the falling edge of ``ch_clk``
-   beside the west pins and retimed to the rising edge. The bus is stable from
-   1.0 ns to 4.0 ns after the rising edge at the pins. With the forwarded
-   clock's duty cycle between 45% and 55% the falling edge arrives 4.5 to
-   5.5 ns after the rising edge, so at every corner the capture edge sits
-   inside the stable window once the common insertion delay is taken out, and
-   no hold delay cells are needed.
+   beside the west pins and retimed to the rising edge. The bus changes
+   between 1.0 ns and 4.0 ns after the rising edge at the pins and is stable
+   for the rest of the period. With the forwarded clock's duty cycle between
+   45% and 55% the falling edge arrives 4.5 to 5.5 ns after the rising edge,
+   so at every corner the capture edge sits inside the stable window once the
+   common insertion delay is taken out, and no hold delay cells are needed.
 2. The timebase computes the four lane positions of the beat, modulo
    127 x 2^16, with adds and conditional subtracts in a short pipeline.
 3. Bin and sample are registered again beside each lane's SRAM.
@@ -76,9 +76,13 @@ Top data flow
 -------------
 
 ``readout`` takes one job at a time: a readout to the host or a fit. For a
-fit it passes the 127 records of one phase to ``rls_solver``, which divides
-each bin's sum by its count and stores the averages in the scratch SRAM, then
-runs the recursive least-squares update over the non-empty bins. P is held in
+fit it passes the 127 records of one phase to ``rls_solver``, which takes
+one record at a time, divides its sum by its count (two quotient bits a
+cycle) and stores the average in the scratch SRAM. The recursive
+least-squares update starts on the first average and runs over the non-empty
+bins while the later records are still being averaged. ``readout`` is
+therefore held by a fit until its last record has been averaged, which is
+about a third of a full-phase fit with ``NUM_MULT`` = 1. P is held in
 45 registers of the symmetric matrix and read and written ``NUM_MULT`` words a
 cycle, so the 63 multiplications of each observation take about
 63 / ``NUM_MULT`` cycles. Since the regressor holds only zeros and ones, P x
@@ -131,8 +135,8 @@ Predictor pattern           Asynchronous FIFO, Gray pointers through four
 Resets into other domains   Link flag through two stages, synchronous clear
 =========================== ===================================================
 
-Every crossing is bounded in the constraints by a maximum delay below one
-period of the receiving clock, so that the bits of a code or pointer arrive
+Every crossing is bounded in the constraints by a maximum delay below the
+shorter of the two periods, so that the bits of a code or pointer arrive
 within one sampling edge of each other.
 
 Floorplan
