@@ -78,9 +78,13 @@ it low. In a partition's readout crossing the core side raises its flag four
 cycles after its reset, and the channel side four or more cycles after its
 own, once it sees the core side's flag up and its read pointer and command
 toggle cleared. The flag crosses through a two-stage synchronizer, while the
-FIFO pointers cross through four stages, so a side always sees its peer go
-down before it can see a pointer jump. A side that sees its peer down clears
-itself synchronously, on its own clock.
+FIFO pointers and the handshake toggles cross through more stages, so a side
+always sees its peer go down before it can see a pointer jump or a toggle
+cleared. A side that sees its peer down clears itself synchronously, on its
+own clock. What a side takes once a toggle or pointer has crossed (the
+bridge's request and answer, the readout command, records and pattern words)
+has no reset, so a request or an answer that is crossing when a reset falls
+arrives as it was sent.
 
 What a reset of one domain alone does:
 
