@@ -52,6 +52,36 @@ foreach bank [find_macros $macros] {
 set_clock_uncertainty -hold $bank_hold_uncertainty $bank_clock_terms
 repair_timing -hold -hold_margin $hold_margin
 unset_clock_uncertainty -hold $bank_clock_terms
+
+# Give the output ports a hold margin too. repair_timing -hold leaves port
+# endpoints alone, and the routed port paths came out up to 0.12 ns below
+# the estimate here, so each output buffer whose port has less than 0.2 ns
+# gets hold buffers ahead of it, one at a time.
+set port_hold_margin 0.20
+set port_hold_cell sg13g2_dlygate4sd1_1
+set port_hold_steps 3
+set port_hold_count 0
+foreach port [get_ports -filter "direction == output"] {
+  set port_name [get_full_name $port]
+  for {set step 0} {$step < $port_hold_steps} {incr step} {
+    set paths [find_timing_paths -path_delay min -scenes fast -to $port]
+    if {![llength $paths]} {
+      break
+    }
+    set slack [[lindex $paths 0] slack]
+    if {$slack >= $port_hold_margin * 1e-9} {
+      break
+    }
+    set driver [get_pins -of_objects [get_nets $port_name] -filter "direction == output"]
+    set buffer_pin [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+    insert_buffer -buffer_cell $port_hold_cell -load_pins [list $buffer_pin] \
+      -buffer_name port_hold_$port_hold_count
+    puts [format "Port hold: %s at %.3f ns, hold buffer port_hold_%d" $port_name [expr {$slack * 1e9}] \
+      $port_hold_count]
+    incr port_hold_count
+  }
+}
+puts "Port hold: $port_hold_count hold buffers ahead of output buffers"
 detailed_placement
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/5_congestion.rpt
