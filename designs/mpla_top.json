@@ -90,8 +90,8 @@
   "plusargs": [
    "+test=workload",
    "+test=stop_restart",
-   "+test=resets_presetn",
-   "+test=resets_core",
+   "+test=resets_presetn,bridge_presetn",
+   "+test=resets_core,bridge_core_reset",
    "+test=resets_both",
    "+test=readout",
    "+test=apb_errors",
@@ -99,9 +99,7 @@
    "+test=fits",
    "+test=lanes",
    "+test=review_cases,races +seed=3",
-   "+test=resets_core +seed=4",
-   "+test=bridge_core_reset",
-   "+test=bridge_presetn"
+   "+test=resets_core +seed=4"
   ],
   "timescale": "1ns/1ps"
  },
