@@ -287,14 +287,14 @@ puts "ECO: $moved_sinks clock pins moved to leaf buffers"
 end_step "clock pins"
 
 # Size up the top's buffers that drive a partition input with a slow edge
-# on a path with less than 0.3 ns of setup slack by the views.
+# on a path whose setup slack by the views is less than that edge's slew.
 # The partition's timing view reads a setup time at the pin that holds for
-# a sharp edge; flat timing of the second pass found u_chan3's and
-# u_chan0's rd_rec_ready, driven by a two-drive buffer over 0.21 pF with a
-# 0.67 ns slew, 0.38 ns short where the views gave +0.02 ns, as the
-# partition's own input buffer then drives its long enable net slowly.
+# a sharp edge, and the error grows with the slew. Flat timing found
+# u_chan0's rd_rec_ready 0.38 ns short behind a 0.67 ns slew where the views
+# gave +0.02 ns, and 0.019 ns short behind a 1.06 ns slew where they gave
+# +0.464 ns, since the partition's hold delay cell and input buffer at the
+# pin then drive their long enable net slowly.
 set slow_edge 0.4
-set input_slack 0.3
 set sized_inputs 0
 foreach inst [find_macros $partition] {
   foreach iterm [$inst getITerms] {
@@ -308,7 +308,7 @@ foreach inst [find_macros $partition] {
     set slew [get_property $pin slew_max]
     set slack [get_property $pin slack_max]
     if {![string is double -strict $slew] || $slew <= $slow_edge} continue
-    if {![string is double -strict $slack] || $slack >= $input_slack} continue
+    if {![string is double -strict $slack] || $slack >= $slew} continue
     set old [[$driver_inst getMaster] getName]
     $driver_inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
     incr sized_inputs
