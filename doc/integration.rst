@@ -8,10 +8,10 @@ connect its pins and run your TopMetal2 grid across its supply straps. The
 partition's views are handed over as well, for timing, LVS and DRC through
 the hierarchy, but nothing of the chip connects to a partition directly.
 
-Every figure below comes from run r18, commit ``13b8bf5``, in which
+Every figure below comes from run r22, commit ``9a06a15``, in which
 ``make signoff`` rebuilt both levels from an empty build folder on a clean
 clone of that commit, wrote their final databases and hand-off views and
-ran the project's checks on them. Release 1.0 (see the README) was signed
+ran the project's checks on them. Release 1.1 (see the README) was signed
 off on that build.
 
 Hand-off views
@@ -55,24 +55,24 @@ clock with its early and late arrival, and the flow's worst slack at that
 corner. ``make handoff`` reads every file back in a fresh session with the
 handed-off netlist, Liberty and parasitics alone, and fails if the worst
 setup or hold slack, over all paths or over the port paths, differs from the
-flow's by more than 2 ps. In r18 all twelve files read back without a
+flow's by more than 2 ps. In r22 all twelve files read back without a
 message and gave the flow's figures:
 
 ========== ===== ======= ============ ========== ============== =============
 Level      Mode  Corner  Setup (ns)   Hold (ns)  Setup, ports   Hold, ports
 ========== ===== ======= ============ ========== ============== =============
-mpla_chan  func  slow    +1.3659      +0.1214    +1.6776        +0.6311
-mpla_chan  func  fast    +2.5092      +0.0503    +2.5092        +0.1225
-mpla_chan  func  typ     +2.3437      +0.0909    +2.3437        +0.3142
-mpla_chan  shift slow    +2.9028      +0.1214    +2.9028        +0.6311
-mpla_chan  shift fast    +6.4896      +0.0503    +6.4896        +0.1225
-mpla_chan  shift typ     +5.2338      +0.0909    +5.2338        +0.3142
-mpla_top   func  slow    +0.0124      +0.1783    +1.3115        +0.4073
-mpla_top   func  fast    +0.9746      +0.0569    +0.9746        +0.0984
-mpla_top   func  typ     +1.2921      +0.1023    +1.2921        +0.2026
-mpla_top   shift slow    +0.9577      +0.1784    +10.0069       +0.4073
-mpla_top   shift fast    +2.7953      +0.0568    +10.5191       +0.0984
-mpla_top   shift typ     +2.1966      +0.1023    +10.3685       +0.2026
+mpla_chan  func  slow    +1.0717      +0.1509    +1.0717        +0.7335
+mpla_chan  func  fast    +2.4851      +0.0514    +2.4851        +0.1492
+mpla_chan  func  typ     +2.3123      +0.0916    +2.3123        +0.3624
+mpla_chan  shift slow    +2.4433      +0.1509    +2.4433        +0.7335
+mpla_chan  shift fast    +6.2879      +0.0514    +6.2879        +0.1492
+mpla_chan  shift typ     +4.9231      +0.0916    +4.9231        +0.3624
+mpla_top   func  slow    +0.0542      +0.2164    +1.3979        +0.3518
+mpla_top   func  fast    +1.0176      +0.0572    +1.0176        +0.1126
+mpla_top   func  typ     +1.3472      +0.1368    +1.3472        +0.2005
+mpla_top   shift slow    +0.8948      +0.2165    +9.8580        +0.3518
+mpla_top   shift fast    +2.6768      +0.0572    +10.4549       +0.1126
+mpla_top   shift typ     +2.1529      +0.1368    +10.2750       +0.2005
 ========== ===== ======= ============ ========== ============== =============
 
 The port columns give the worst of the paths from the inputs and to the
@@ -84,7 +84,7 @@ Abstracts and pins
 ================= ======================================= =======================================
 Item              ``mpla_top``                            ``mpla_chan``
 ================= ======================================= =======================================
-Size              3,462.72 um x 2,181.06 um               2,784.48 um x 525.42 um
+Size              3,483.84 um x 2,162.16 um               2,799.36 um x 521.64 um
 Signal pins       200 on the west edge and 134 on the     59 on the west edge and 109 on the
                   east, Metal3 and Metal5                 east, Metal3
 Blocked layers    Metal1 to TopMetal1 over the whole      Metal1 to Metal5 over the whole
@@ -100,16 +100,16 @@ edge:
 =============================== ================================================= ============== ===================
 Edge                            Ports                                             Layers         Span
 =============================== ================================================= ============== ===================
-West, beside ``u_chanN``        ``chN_clk``, ``chN_data[47:0]``, ``chN_mark``     Metal3, Metal5 4.62 to 1,985.34
-East, below the SRAMs           ``apb_*``, ``pclk``, ``presetn``                  Metal3, Metal5 299.46 to 658.98
-East, above the SRAMs           ``res_*``, ``core_clk``, ``core_rst_n``,          Metal3         1,519.98 to 1,658.58
+West, beside ``u_chanN``        ``chN_clk``, ``chN_data[47:0]``, ``chN_mark``     Metal3, Metal5 4.62 to 1,990.38
+East, below the SRAMs           ``apb_*``, ``pclk``, ``presetn``                  Metal3         291.90 to 651.42
+East, above the SRAMs           ``res_*``, ``core_clk``, ``core_rst_n``,          Metal3         1,512.42 to 1,734.18
                                 ``scan_en``, ``test_mode``, ``scan_in[5:0]``,
                                 ``scan_out[5:0]``
 =============================== ================================================= ============== ===================
 
 The partitions stand along the west edge from ``u_chan0`` at the south, each
 at x = 72.96 um, with plain channels of 22.68 um between them. The pins of
-``mpla_chan`` have their centres from 7.98 um to 124.74 um on the west edge
+``mpla_chan`` have their centres from 5.46 um to 121.38 um on the west edge
 (the sample bus, ``ch_clk``, ``ch_rst_n``, ``run``, ``clear``, ``idle``,
 ``busy``, ``sts_*`` and chain 0) and from 5.46 um to 96.18 um on the east
 edge (``core_clk``, ``core_rst_n``, ``rd_*``, ``cfg_*``, ``scan_en``,
@@ -124,7 +124,7 @@ south over the full height. The straps are 2.2 um wide on a pitch of
 9.12 um + k x 72.96 um and VDD straps at 45.60 um + k x 72.96 um. Every
 partition stands a whole pitch from the top's origin, so its straps continue
 the top's, and the top draws each strap over its full height. The top has 48
-VSS and 47 VDD straps, the partition 38 of each. Your TopMetal2 must run
+VSS and 48 VDD straps, the partition 39 VSS and 38 VDD. Your TopMetal2 must run
 east to west across the block and drop a TopVia2 onto each strap of its own
 net. The top routes no signal on
 TopMetal2.
@@ -134,13 +134,13 @@ The specification allows a static IR drop of 3% on each rail and shares it,
 drop in your grid down to the top's straps is outside that budget.
 
 The sign-off of each level reports these worst static drops, which add to
-0.182% on VDD and 0.230% on VSS:
+0.194% on VDD and 0.273% on VSS:
 
 ========== ==================== ====================
 Level      VDD                  VSS
 ========== ==================== ====================
-mpla_chan  0.072% (0.867 mV)    0.062% (0.744 mV)
-mpla_top   0.137% (1.64 mV)     0.181% (2.17 mV)
+mpla_chan  0.070% (0.835 mV)    0.058% (0.691 mV)
+mpla_top   0.125% (1.49 mV)     0.215% (2.58 mV)
 ========== ==================== ====================
 
 Clocks
@@ -161,7 +161,7 @@ registers as clock tree arcs (``min_clock_tree_path`` and
 ``max_clock_tree_path``). The table gives them in ns for the rising edge at
 the registers. The views are written without a driving cell at the pins, so
 they start from an ideal edge. With the flow's driver and derates
-``make chan-clock-check`` reads 2.172 ns for ``ch_clk`` and 1.790 ns for
+``make chan-clock-check`` reads 2.411 ns for ``ch_clk`` and 1.923 ns for
 ``core_clk`` at the slow corner.
 
 ========== ================== ===================== ==================
@@ -169,9 +169,9 @@ Corner     ``ch_clk``,        ``ch_clk``,           ``core_clk``
            rising-edge        falling-edge capture
            registers          registers
 ========== ================== ===================== ==================
-slow       1.324 to 1.640     1.495 to 1.576        1.006 to 1.300
-typ        0.899 to 1.106     1.018 to 1.068        0.685 to 0.871
-fast       0.642 to 0.797     0.728 to 0.762        0.489 to 0.618
+slow       1.453 to 1.868     1.573 to 1.649        1.081 to 1.412
+typ        0.987 to 1.281     1.072 to 1.126        0.712 to 0.938
+fast       0.706 to 0.926     0.766 to 0.806        0.505 to 0.662
 ========== ================== ===================== ==================
 
 The top's insertion is taken from flat timing of both levels
@@ -185,16 +185,16 @@ Clock                Top's registers   Partitions'       Spread, both
                      (limit 2.7 ns)    registers         levels
                                        (limit 4.6 ns)    (limit 0.5 ns)
 ==================== ================= ================= =================
-``ch0_clk`` to       2.394 to 2.427    2.585 to 2.614    0.332
+``ch0_clk`` to       2.613 to 2.646    2.835 to 2.864    0.436
 ``ch3_clk``
-``core_clk``         2.598             2.608             0.477
-``pclk``             1.511             none              0.261
+``core_clk``         2.660             2.577             0.477
+``pclk``             1.454             none              0.174
 ==================== ================= ================= =================
 
 The top's own Liberty views also carry clock tree arcs, but these do not
 agree with flat timing. In r09 the maximum arc of ``core_clk`` at the slow corner
 was 1.352 ns against 2.710 ns in flat timing, and at the typical corner its minimum
-arc (1.305 ns) was larger than its maximum (0.837 ns). The views of r18 were
+arc (1.305 ns) was larger than its maximum (0.837 ns). The views of r22 were
 not compared again. Do not take the top's
 arcs as its insertion. Use the figures above, and at the other corners the
 reference arrivals in the header of each hand-off SDC.
@@ -277,8 +277,8 @@ of 3.9 ns means that you deliver ``res_tready`` at most 3.9 ns after the
 it until that edge. An output maximum of 3.9 ns leaves you the last 3.9 ns
 before the next such edge, your setup included, and a minimum of 0.0 means
 that your capture needs no hold past the edge. The header of each hand-off
-SDC gives that arrival for its corner (at ``slow``, 2.208 ns early and
-2.440 ns late for ``core_clk``, 1.253 ns and 1.385 ns for ``pclk``). Either
+SDC gives that arrival for its corner (at ``slow``, 2.131 ns early and
+2.355 ns late for ``core_clk``, 1.243 ns and 1.374 ns for ``pclk``). Either
 clock your interface registers at that arrival, or take it into your own
 budget.
 
@@ -324,12 +324,12 @@ shift.
 ================= ============ ============================================= =========
 Chain             Clock        Contents                                      Registers
 ================= ============ ============================================= =========
-``mpla_chan`` 0   ``ch_clk``   The partition's channel registers, the 49     2,284
+``mpla_chan`` 0   ``ch_clk``   The partition's channel registers, the 49     2,285
                                falling-edge capture registers first
-``mpla_chan`` 1   ``core_clk`` The partition's readout registers             98
-``mpla_top`` 0-3  ``chk_clk``  Chain 0 of ``u_chank``, then 45 registers of  2,329
+``mpla_chan`` 1   ``core_clk`` The partition's readout registers             102
+``mpla_top`` 0-3  ``chk_clk``  Chain 0 of ``u_chank``, then 45 registers of  2,330
                                channel k's controller
-``mpla_top`` 4    ``core_clk`` 4,632 registers of the top, then chain 1 of   5,024
+``mpla_top`` 4    ``core_clk`` 4,632 registers of the top, then chain 1 of   5,040
                                ``u_chan0`` to ``u_chan3``
 ``mpla_top`` 5    ``pclk``     991 registers of the top                      991
 ================= ============ ============================================= =========
@@ -338,9 +338,9 @@ No chain puts a falling-edge register behind a rising-edge one. A bit that
 you apply inside the shift constraints' window (0 to 8 ns after the rising
 edge at the top) is taken by the 49 falling-edge capture registers at the
 head of chains 0 to 3 at that cycle's falling edge. These four chains
-therefore shift in one cycle fewer than they hold registers (2,328 cycles),
+therefore shift in one cycle fewer than they hold registers (2,329 cycles),
 and chains 4 and 5 in as many cycles as they hold. ``make check-scan``
-traced the chains of both levels on r18's final netlists, drove and
+traced the chains of both levels on r22's final netlists, drove and
 sampled each one in the middle of its ports' windows, and shifted a
 pattern 64 bits longer than each chain through it, and every chain returned
 every bit after that number of cycles.
@@ -348,19 +348,20 @@ every bit after that number of cycles.
 What is not signed off
 ----------------------
 
-In r18 both levels end ``SIGNOFF PASS``, the partition with 29 checks and
+In r22 both levels end ``SIGNOFF PASS``, the partition with 29 checks and
 the top with 30, and ``signoff run --release`` passes on both (see the
 README for its commit and figures). Every project check of the run passes:
 flat setup, hold, recovery and removal at both corners, the skew and
 insertion of every clock (``core_clk`` skew 0.477 ns and insertion
-2.598 ns at the slow corner), the layout check, scan shift, the partition's
+2.660 ns at the slow corner), the layout check, scan shift, the partition's
 clock tree check, the stop and restart check at the partition pins, the
 four-state check and the read-back of the hand-off constraints.
 
 Not signed off, and open:
 
 - The ``core_clk`` skew across both levels has 0.023 ns to spare at the
-  slow corner, and the top's worst ``core_clk`` setup 0.012 ns. The top's
+  slow corner, its insertion within the top 0.040 ns, and the top's worst
+  ``core_clk`` setup 0.054 ns. The top's
   tree counts the partitions 0.07 ns later than their views give, a figure
   taken from flat timing of an earlier build.
 - The comparison of the two Verilog front ends (``make check-frontends``)

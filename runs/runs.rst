@@ -43,6 +43,13 @@ r18c     mpla_chan    sign-off       +1.37  0.00   +0.05  0        0     247,666
 r18      mpla_top     sign-off       +0.01  0.00   +0.06  0        0     814,733   r18_clean_signoff (SIGNOFF PASS, flat skew 0.477)
 r18rc    mpla_chan    release        +1.37  0.00   +0.05  0        0     247,666   r18_clean_signoff (SIGNOFF PASS, 30)
 r18r     mpla_top     release        +0.01  0.00   +0.06  0        0     814,733   r18_clean_signoff (SIGNOFF PASS, 31)
+r19c     mpla_chan    sign-off       +1.23  0.00   -0.02  0        0     -         r19_r22_crossing_repair (SIGNOFF FAIL, output hold)
+r20c     mpla_chan    sign-off       +1.07  0.00   +0.05  0        0     246,466   r19_r22_crossing_repair (SIGNOFF PASS)
+r20      mpla_top     sign-off (cut) -0.02  -0.02  -      0        0     -         r19_r22_crossing_repair (flat timing FAIL)
+r22c     mpla_chan    sign-off       +1.07  0.00   +0.05  0        0     246,466   r19_r22_crossing_repair (SIGNOFF PASS)
+r22      mpla_top     sign-off       +0.05  0.00   +0.06  0        0     823,291   r19_r22_crossing_repair (SIGNOFF PASS, flat skew 0.477)
+r22rc    mpla_chan    release        +1.07  0.00   +0.05  0        0     246,466   r19_r22_crossing_repair (SIGNOFF PASS, 30)
+r22r     mpla_top     release        +0.05  0.00   +0.06  0        0     823,291   r19_r22_crossing_repair (SIGNOFF PASS, 31)
 ======== ============ ============== ====== ====== ====== ======== ===== ========= =============================
 
 The r10, r11, r12 and r13 (top) figures are the flow's own after its ECO
@@ -54,3 +61,9 @@ an estimate before the clock tree. The r05 figures are sign-off's, from the run 
 ended ``SIGNOFF PASS``. The r03 figures are the
 flow's own reports after routing; sign-off's extraction has not been run on
 that database yet.
+
+The r19c hold is sign-off's output hold at the fast corner; its area was
+not kept. The r20 (top) WNS and TNS are flat timing's
+(``make check-flat-timing``) at the slow corner; its sign-off was cut off
+with its machine before ``drc``, ``levels`` and ``record`` ended, and every
+check that had ended, ``slack`` among them, passed.
